@@ -12,8 +12,10 @@ BUILD := build
 # ORFS's command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-SDC_cdd_slice ?= flow/cdd_slice/func.sdc
-SDC_cdd_top ?= flow/cdd_top/func.sdc
+# The flow's SDC is the functional one with every case analysis taken out
+# (flow/LEVEL/flow.sdc); sign-off reads each mode's own.
+SDC_cdd_slice ?= flow/cdd_slice/flow.sdc
+SDC_cdd_top ?= flow/cdd_top/flow.sdc
 
 RTL := $(sort $(wildcard rtl/*.sv))
 STAMP := $(PYTHON) scripts/stamp.py
@@ -45,7 +47,7 @@ $(BUILD)/$(1)/stamps/synth.done: $(BUILD)/$(1)/stamps/synth.hash
 	touch $$@
 
 $(BUILD)/$(1)/stamps/floorplan.hash: FORCE
-	@$(STAMP) $$@ $(SDC_$(1)) $(wildcard flow/$(1)/setup.tcl flow/$(1)/die.tcl \
+	@$(STAMP) $$@ $(SDC_$(1)) flow/$(1)/func.sdc $(wildcard flow/$(1)/setup.tcl flow/$(1)/die.tcl \
 	  flow/$(1)/macros.tcl flow/$(1)/pdn.tcl flow/$(1)/pins.tcl) flow/common/pins.tcl \
 	  flow/common/scan_swap.tcl \
 	  --section flow/$(1)/config.mk:FLOORPLAN
@@ -90,12 +92,15 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/cts.done $(BUILD)/$(1)/sta
 # Repair of the extracted slack on the routed database, where it is short of
 # the ECO margins, then filler cells.
 $(BUILD)/$(1)/stamps/eco.hash: FORCE
-	@$(STAMP) $$@ flow/common/eco.tcl flow/$(1)/flow.sdc $(wildcard flow/$(1)/eco_pre.tcl) \
+	@$(STAMP) $$@ flow/common/eco.tcl flow/common/extract.tcl flow/$(1)/flow.sdc \
+	  $(wildcard flow/$(1)/eco_pre.tcl) \
 	  --section flow/$(1)/config.mk:ECO
 
 $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/route.done $(BUILD)/$(1)/stamps/eco.hash
 	$(if $(wildcard flow/$(1)/eco_pre.tcl),$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_pre.tcl \
 	  RUN_LOG_NAME_STEM=5_2_eco_pre))
+	$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
+	  EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SPEF=5_2_eco_before.spef)
 	$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_eco)
 	$(call orfs,$(1),do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $$@
@@ -253,11 +258,25 @@ own-checks:
 	done; \
 	exit $$status
 
-signoff: final-top
+# The slice's sign-off run goes beside the top's build, and the top's beside
+# the own checks that do not read it; the IR maps take sign-off's power from
+# its report, so they come last. Each side logs to build/LOG.log.
+OWN_CHECKS_BESIDE := $(filter-out ir-maps,$(OWN_CHECKS))
+
+signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-slice || exit 1; \
+	$(MAKE) --no-print-directory signoff-slice > $(BUILD)/signoff_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory final-top || status=1; \
+	wait $$slice || { echo "SIGNOFF FAIL: signoff-slice"; status=1; }; \
+	tail -n 40 $(BUILD)/signoff_slice.log; \
+	$(MAKE) --no-print-directory signoff-top > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
+	for check in $(OWN_CHECKS_BESIDE); do \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	done; \
+	wait $$top || { echo "SIGNOFF FAIL: signoff-top"; status=1; }; \
+	tail -n 40 $(BUILD)/signoff_top.log; \
+	$(MAKE) --no-print-directory ir-maps || { echo "OWN CHECK FAIL: ir-maps"; status=1; }; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 

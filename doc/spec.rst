@@ -770,6 +770,14 @@ clock tree, and the others in the flow and the bench. Coverage is measured
 in CI. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
+Changes after the freeze:
+
+* ``cdd_delay_line.sv``: its two simulation checks wait for a first reset.
+  Reason: a failing test, sign-off's gate-level simulation of the top
+  (``runs/signoff_top.rst``, 0 of 24), where the checks fired from random
+  register values before the synchronized reset reached the slice. The
+  checks sit under ``ifndef SYNTHESIS``, so the netlist does not change.
+
 Continuous integration
 ----------------------
 

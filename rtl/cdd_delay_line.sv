@@ -79,13 +79,23 @@ module cdd_delay_line #(
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // A netlist starts from random register values and its reset synchronizer
+  // releases rst only after a few clk edges, so the checks wait for a first
+  // reset before they judge the pointers.
+  bit armed = 1'b0;
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1) armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (armed && !rst) begin
       assert (!(pop && !head_valid))
         else $error("delay line: delta arrived with no word waiting");
       assert (!(store && (stored == COUNT_W'(STORE)) && !(head_load && !bypass)))
         else $error("delay line: overflow, the loop is longer than the line");
     end
   end
+`endif
 
 endmodule

@@ -48,6 +48,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect.tcl
 export SCAN_CHAINS = 0-7:clk
 export SCAN_EXCLUDE = *sync*.meta*
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # CLOCK TREE
 export FLOW_SDC = $(BLOCK_DIR)/flow.sdc
@@ -55,7 +56,9 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the slice reads 4 to 6 ps worse in flat timing than alone, so
+# the slice keeps 15 ps.
+export HOLD_SLACK_MARGIN = 15
 # ROUTING
 # Signals stay on M2 to M6 (MAX_ROUTING_LAYER above). Global routing repairs
 # setup with a margin, since the routing trial kept only +3.35 ps after

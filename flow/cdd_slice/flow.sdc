@@ -1,16 +1,29 @@
-# The flow reads the functional constraints with scan_en left free, so that
-# repair buffers the enable's net and holds shift paths as well. Sign-off's
-# shift mode holds the enable high.
+# The flow reads the functional constraints with every case analysis taken
+# out: scan_en, the test and BIST selects and the scan inputs stay free, so
+# that port buffering, design repair and hold repair reach the shift and BIST
+# paths as well. Sign-off's modes each hold these by case analysis, and the
+# union of their paths is what the flow times.
 set handle [open $::env(BLOCK_DIR)/func.sdc]
-set constraints [read $handle]
+set lines [split [read $handle] \n]
 close $handle
-if {![regsub -line {^set_case_analysis 0 \[get_ports scan_en\].*$} $constraints {} constraints]} {
+set kept {}
+set freed {}
+foreach line $lines {
+  if {[regexp {^\s*set_case_analysis\s+[01]\s+\[([^\]]+)\]} $line -> object]} {
+    lappend freed $object
+  } else {
+    lappend kept $line
+  }
+}
+if {"get_ports scan_en" ni $freed} {
   error "flow.sdc: no case analysis on scan_en in func.sdc"
 }
-eval $constraints
+eval [join $kept \n]
 
-# A database's own constraints, read earlier in the session, may hold it.
-unset_case_analysis [get_ports scan_en]
+# A database's own constraints, read earlier in the session, may hold them.
+foreach object $freed {
+  unset_case_analysis [eval $object]
+}
 
 # Every sign-off mode holds scan_en constant, so none of its paths is timed
 # there. The flow leaves them out as well, or repair would chase the delay

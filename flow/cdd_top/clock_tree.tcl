@@ -117,7 +117,6 @@ foreach x $column_x {
   set net [drive $block $buffer "clk_slice_column_[llength $level]" [dict get $columns $x]]
   lappend level [list $x $buffer $net]
 }
-set leaves [lmap entry $level {list [lsearch -exact $level $entry] {*}$entry}]
 set depth 1
 while {[llength $level] > 1} {
   set next {}
@@ -135,14 +134,18 @@ lassign [lindex $level 0] root_x root_buffer
 $root_buffer rename htree_root
 [[$root_buffer findITerm Y] getNet] rename clk_htree
 
-# TOP REGISTER BRANCHES
-# Each H-tree leaf also feeds the top registers nearest its column, through a
-# tap buffer beside the leaf buffer, so every leaf net carries the same load
-# and the slices share the trunk with the registers around them. A head
-# buffer at the centroid of the branch's clock pins drives its tap net.
+# TOP REGISTERS
+# The net that feeds the H-tree root also feeds a head buffer at the centroid
+# of every top register's clock pin, so that the tree builder balances them
+# all in one tree. Their tree is deeper than the slices' (seven or eight
+# levels against the slice's own), so the head takes no stage of the H-tree:
+# a trial with a tap beside the root brought the registers 62 ps after the
+# slices' registers at SS, before any delay buffer. With four branches, one on each H-tree leaf,
+# the first routed top kept 97 ps between two branches (a setup miss of
+# 5.4 ps) and 138.8 ps of skew over the whole chip.
 # The memories are taken off the clock until the tree is built and then join
 # its leaves, so that the tree builder does not give them a tree of their own.
-set branch_pins [dict create]
+set register_pins {}
 set memory_pins {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -152,40 +155,26 @@ foreach iterm [$clock_net getITerms] {
     }
     continue
   }
-  lassign [pin_xy $iterm] x
-  set nearest 0
-  for {set column 1} {$column < [llength $column_x]} {incr column} {
-    if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
-      set nearest $column
-    }
-  }
-  dict lappend branch_pins $nearest $iterm
+  lappend register_pins $iterm
 }
 set ::clock_tree_memory_pins {}
 foreach iterm $memory_pins {
   lappend ::clock_tree_memory_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   $iterm disconnect
 }
-set tap_nets {}
-foreach entry $leaves {
-  lassign $entry column x leaf_buffer leaf_net
-  set pins [dict get $branch_pins $column]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $pins {
-    lassign [pin_xy $iterm] pin_x pin_y
-    set sum_x [expr {$sum_x + $pin_x}]
-    set sum_y [expr {$sum_y + $pin_y}]
-  }
-  set head [place_tree_buffer $block clk_top_head_$column [expr {$sum_x / [llength $pins]}] \
-    [expr {$sum_y / [llength $pins]}] BUFx12_ASAP7_75t_L]
-  lappend tap_nets [[drive $block $head clk_top_$column $pins] getName]
-  set tap [place_tree_buffer $block clk_top_tap_$column $x $spine_y BUFx12_ASAP7_75t_L]
-  drive $block $tap clk_top_feed_$column [list [$head findITerm A]]
-  [$tap findITerm A] connect $leaf_net
-  utl::info FLW 953 [format "branch %d: %d top registers from %.1f %.1f um" $column [llength $pins] \
-    [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $register_pins {
+  lassign [pin_xy $iterm] pin_x pin_y
+  set sum_x [expr {$sum_x + $pin_x}]
+  set sum_y [expr {$sum_y + $pin_y}]
 }
+set head_x [expr {$sum_x / [llength $register_pins]}]
+set head_y [expr {$sum_y / [llength $register_pins]}]
+set head [place_tree_buffer $block clk_top_head_0 $head_x $head_y BUFx12_ASAP7_75t_L]
+set tap_nets [list [[drive $block $head clk_top_0 $register_pins] getName]]
+utl::info FLW 953 [format "%d top registers from %.1f %.1f um, fed with the H-tree root" \
+  [llength $register_pins] $head_x $head_y]
 utl::info FLW 954 "[llength $memory_pins] memory clock pins held back"
 
 # CLOCK ENTRY
@@ -211,26 +200,23 @@ foreach inst [$block getInsts] {
 }
 set channel_x [expr {($channel_west + $channel_east) / 2.0}]
 set spine_entry [place_tree_buffer $block clk_entry_2 $channel_x [expr {$spine_bottom + 1.0}] $trunk_cell]
-drive $block $spine_entry clk_entry_2 [list [$root_buffer findITerm A]]
+drive $block $spine_entry clk_entry_2 [list [$root_buffer findITerm A] [$head findITerm A]]
 set port_entry [place_tree_buffer $block clk_entry_1 $channel_x 0.5 $trunk_cell]
 drive $block $port_entry clk_entry_1 [list [$spine_entry findITerm A]]
 [$port_entry findITerm A] connect $clock_net
 
 # PROTECTION
-# Repair must neither resize nor rebuffer the trunk, and the router gives its
-# nets double width and spacing. The supply pins are joined first, because
+# Repair must neither resize nor rebuffer the trunk. The trunk takes the
+# default routing rule: with double width and spacing, the first routed top
+# kept 21 router and 30 deck markers (M4 and M5 width and bend rules) where
+# its wires met the buffers' pins. The supply pins are joined first, because
 # global_connect skips a cell that is marked dont_touch.
-create_ndr -name clock_trunk \
-  -width {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-  -spacing {M2 0.036 M3 0.036 M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 global_connect
 foreach inst [$block getInsts] {
-  if {![string match htree_* [$inst getName]] && ![string match clk_entry_* [$inst getName]]
-      && ![string match clk_top_tap_* [$inst getName]]} continue
+  if {![string match htree_* [$inst getName]] && ![string match clk_entry_* [$inst getName]]} continue
   set_dont_touch [get_cells [$inst getName]]
   set net [[$inst findITerm Y] getNet]
   set_dont_touch [get_nets [$net getName]]
-  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # TAP TREES

@@ -58,6 +58,12 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect.tcl
 export SCAN_CHAINS = 64-70:clk 71:ctl_clk
 export SCAN_EXCLUDE = *sync*.meta* u_tap.*
 export SCAN_OUT_GATE = scan_en
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
+# Repair aims 20% inside Liberty's slew and capacitance limits: the first
+# routed top kept slew up to 417 ps against 320 on long nets, and one scan-out
+# gate 94.0 fF against 92.2, once extracted.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 export FLOW_SDC = $(BLOCK_DIR)/flow.sdc
@@ -78,7 +84,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/cdd_slice.gds
 export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_pre.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_pre.tcl
 # A route that cannot close ends after 20 iterations with its markers, and
 # sign-off's routing check lists them.
 export DETAILED_ROUTE_END_ITERATION = 20

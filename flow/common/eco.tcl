@@ -7,15 +7,16 @@ set ::clock_tree_built 1
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
 
-# Extracted parasitics reach every corner only through a SPEF.
-proc extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+# Parasitics from the extraction session (flow/common/extract.tcl), read for
+# each corner: one read serves only the first, which left fast-corner hold
+# off by a few ps in the stock report.
+proc read_extracted {name} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
 }
-extract 5_2_eco_before
+read_extracted 5_2_eco_before
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -74,15 +75,11 @@ if {$::env(ECO_REPAIR) && $worst < max($margin_setup, $margin_hold)} {
   global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
   global_connect
-
-  extract 5_2_eco_after
-  slack_line after
 }
 
-# extract_parasitics drops the router's patches from the database, so an
-# unrepaired database is passed on as the file that detailed routing wrote.
-# A repaired one is written as it stands, and its patches are those that the
-# ECO's own detailed route made.
+# An unrepaired database is passed on as the file that detailed routing
+# wrote. A repaired one is written as it stands, with the patches of the
+# ECO's own detailed route; the final stage's report gives its slack.
 if {$::env(ECO_REPAIR) && $worst < max($margin_setup, $margin_hold)} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 } else {

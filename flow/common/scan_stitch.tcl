@@ -84,6 +84,48 @@ proc gate_scan_out {block net bit enable tail} {
   return $gated
 }
 
+proc port_buffer {block bterm name} {
+  # A buffer of its own at a scan port, placed at the port and clamped into
+  # the core; detailed placement legalizes it. It is not marked dont_touch:
+  # repair then cannot buffer the net into it (RSZ-3006 on a trial).
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    utl::error FLW 937 "no master $::env(SCAN_PORT_BUFFER) for the scan port buffers"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc buffer_scan_in {block bit} {
+  # The scan inputs had no load before stitching, so buffer_ports left them
+  # without a buffer: the chain's head gets one here.
+  set bterm [$block findBTerm "scan_in\[$bit\]"]
+  set net [scan_port_net $block "scan_in\[$bit\]"]
+  if {$net ne [$bterm getNet]} {
+    return $net
+  }
+  set buffer [port_buffer $block $bterm scan_in_buffer_$bit]
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block scan_in_buffered_$bit]
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
+}
+
+proc buffer_scan_out {block bit net} {
+  # The chain's end drives the port only through a buffer of its own.
+  set buffer [port_buffer $block [$block findBTerm "scan_out\[$bit\]"] scan_out_buffer_$bit]
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block scan_out_buffered_$bit]
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
+}
+
 proc distance {a b} {
   return [expr {abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) / 2 +
     abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2}]
@@ -148,7 +190,7 @@ foreach spec $::env(SCAN_CHAINS) {
       set members [lreverse $members]
     }
 
-    set net [scan_port_net $block "scan_in\[$bit\]"]
+    set net [buffer_scan_in $block $bit]
     set index 0
     foreach inst $members {
       [$inst findITerm SI] connect $net
@@ -159,6 +201,7 @@ foreach spec $::env(SCAN_CHAINS) {
     if {[info exists ::env(SCAN_OUT_GATE)] && $::env(SCAN_OUT_GATE) ne ""} {
       set net [gate_scan_out $block $net $bit $::env(SCAN_OUT_GATE) [lindex $members end]]
     }
+    set net [buffer_scan_out $block $bit $net]
     connect_scan_out $block "scan_out\[$bit\]" $net
     utl::info FLW 935 "scan chain $bit on $clock: [llength $members] flops"
   }

@@ -22,7 +22,8 @@ figures are in `runs/`.
 
 RTL freeze: the RTL is frozen at commit `c112bf2`, its last change, after
 the first pass of both levels to GDS. A later RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. One change since, with its
+reason, is listed under "RTL freeze" in doc/spec.rst.
 
 ## Targets and results
 
