@@ -727,31 +727,39 @@ floorplanned, placed and routed on the routed slice's views.
      - fill, extraction, GDS
      - the same, slice GDS merged
 
-The flow reads ``flow.sdc`` from the clock tree on. It is the functional
-SDC with the case analysis on ``scan_en`` removed and the enable's paths
-out of timing, so that repair buffers the enable's net (6,469 loads in a
-slice) and repairs hold with the scan multiplexers in both positions. In the
-top the gated scan outputs are out of timing there too. Sign-off reads only
-the three mode files.
+The flow reads ``flow.sdc`` at every stage. It is the functional SDC with
+every case analysis taken out (``scan_en``, ``bist_sel`` and its register,
+``test_mode`` and the top's scan inputs), so that port buffering, design
+repair and hold repair reach the shift and BIST paths as well. The paths
+from ``scan_en`` are out of timing, since every sign-off mode holds it. In
+the top the gated scan outputs are out of timing, and the scan inputs and
+``test_mode`` keep only their hold checks, because their 4,500 ps budgets fit
+only the shift period. Sign-off reads only the three mode files.
+
+Each scan port has a buffer of its own, added when the chains are stitched.
+The scan inputs had no load before stitching, so port buffering passed them
+over.
 
 The top's clock enters on the south edge below the channel between slices
 5 and 6 and reaches the root on the spine's centre line through two
 buffers. The H-tree is centred on the eight slice clock pins, which stand
 in four columns at the east end of each slice, so its root is at x = 253.3
 um. Root, midpoints and leaves are ``BUFx16f_ASAP7_75t_SL``, placed by
-script, fixed and routed with double width and spacing. Each leaf also
-feeds the top registers nearest its column through a tap buffer, and the
-tree builder works only below the taps. Each branch then gets delay
-buffers until its mean register arrival equals the slice pins' arrival plus
-the slice's internal insertion from its Liberty. The spine memories hang on
-the register leaves.
+script and fixed, and routed with the default rule. The net that feeds the
+root also feeds a head buffer at the centroid of all top registers, and the
+tree builder builds one tree below it. The head then gets delay buffers
+until the registers' mean arrival equals the slice pins' arrival plus the
+slice's internal insertion from its Liberty. The spine memories hang on the
+register leaves.
 
-The ECO stage extracts the routed database and repairs setup and hold where
-slack is under 5 ps. Its reroute in a fresh session broke untouched nets on
-the routing trial, so repair is switched off (``ECO_REPAIR = 0``) and the
-stage reports the extracted slack only. Because ``extract_parasitics`` drops
-the router's patches, an unrepaired database is passed on as the file that
-detailed routing wrote.
+The ECO stage extracts the routed database in a session of its own and
+reads the SPEF for each corner in a second session, which can repair setup
+and hold where slack is under 5 ps and reroute the touched nets. Repair is
+switched off at both levels (``ECO_REPAIR = 0``): repair in a fresh session
+needs global routes, and ``global_route`` there finds every net already
+routed and builds none (``RSZ-0074`` on a trial on the first routed top). The
+stage therefore reports the extracted slack only, and passes on the database
+that detailed routing wrote.
 
 The slice's views for the top are written from the final database, one
 Liberty a corner in an openroad session of its own, from ``func.sdc``

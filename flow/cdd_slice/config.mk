@@ -56,9 +56,9 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Hold inside the slice reads 4 to 6 ps worse in flat timing than alone, so
-# the slice keeps 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# 15 ps, for flat timing's few ps of extra hold inside the slice, ran out of
+# buffers (RSZ-0060 at 7,343) on the scan paths.
+export HOLD_SLACK_MARGIN = 10
 # ROUTING
 # Signals stay on M2 to M6 (MAX_ROUTING_LAYER above). Global routing repairs
 # setup with a margin, since the routing trial kept only +3.35 ps after
@@ -68,9 +68,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO
 # The routed database is repaired only where extracted slack falls short of
-# these margins (ps). Repair is off: on the routing trial's slice the reroute
-# in a fresh session broke 1,961 untouched nets and crashed, so the stage
-# only reports the extracted slack for now.
+# these margins (ps). Repair is off: in a fresh session repair needs global
+# routes, and global_route builds none on a routed database (RSZ-0074 on a
+# trial on the first routed top), so the stage only reports the slack.
 export ECO_REPAIR = 0
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5

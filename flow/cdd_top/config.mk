@@ -91,9 +91,9 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/cdd_slice_typ.lib
 # ECO
 # The routed database is repaired only where extracted slack falls short of
-# these margins (ps). Repair is off: on the routing trial's slice the reroute
-# in a fresh session broke 1,961 untouched nets and crashed, so the stage
-# only reports the extracted slack for now.
+# these margins (ps). Repair is off: in a fresh session repair needs global
+# routes, and global_route builds none on a routed database (RSZ-0074 on a
+# trial on the first routed top), so the stage only reports the slack.
 export ECO_REPAIR = 0
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
