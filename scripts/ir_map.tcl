@@ -2,7 +2,44 @@ set level $::env(IR_LEVEL)
 set out $::env(IR_OUT)
 set margin 1.25
 set supply 0.7
+set script [file normalize [info script]]
 file mkdir $out
+
+# GRID STAGE
+# PSM adds the power that OpenSTA reports for each instance with a Liberty
+# cell to the power set for it, and the clock network keeps its activity
+# whatever is annotated. The drop is therefore solved in a second run that
+# reads the database alone, so each instance draws exactly its line of
+# currents.tsv.
+if {[info exists ::env(IR_STAGE)] && $::env(IR_STAGE) eq "grid"} {
+  read_db $::env(IR_ODB)
+  set tech [ord::get_db_tech]
+
+  # The platform gives M8 and M9 no resistance. They take M7's sheet
+  # resistance, as sign-off does.
+  set m7_ohms [[$tech findLayer M7] getResistance]
+  foreach layer {M8 M9} {
+    if {[[$tech findLayer $layer] getResistance] == 0.0} {
+      [$tech findLayer $layer] setResistance $m7_ohms
+    }
+  }
+
+  set_pdnsim_net_voltage -net VDD -voltage $supply
+  set_pdnsim_net_voltage -net VSS -voltage 0.0
+  set handle [open $out/currents.tsv]
+  gets $handle
+  while {[gets $handle line] >= 0} {
+    lassign [split $line \t] name watts
+    set_pdnsim_inst_power -inst $name -power $watts
+  }
+  close $handle
+
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -vsrc $out/sources_$net.loc \
+      -voltage_file $out/voltage_$net.csv -error_file $out/errors_$net.txt
+  }
+  exit
+}
 
 # TYPICAL CORNER
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -96,6 +133,8 @@ set total 0.0
 set floor_added 0.0
 set table [open $out/instances.tsv w]
 puts $table "instance\tmaster\tworkload_mw\tcounted_mw"
+set currents [open $out/currents.tsv w]
+puts $currents "instance\tpower_w"
 set loads {}
 foreach inst [sta::network_leaf_instances] {
   if {[$inst liberty_cell] eq "NULL"} continue
@@ -151,19 +190,10 @@ foreach load $loads {
     puts $table [format "%s\t%s\t%.4f\t%.4f" [$inst getName] $master [expr {$watts * 1e3}] [expr {$counted * 1e3}]]
   }
   set total [expr {$total + $counted}]
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$counted * $margin}]
+  puts $currents [format "%s\t%.6e" [$inst getName] [expr {$counted * $margin}]]
 }
 close $table
-
-# GRID RESISTANCE
-# The platform gives M8 and M9 no resistance. They take M7's sheet
-# resistance, as sign-off does.
-set m7_ohms [[$tech findLayer M7] getResistance]
-foreach layer {M8 M9} {
-  if {[[$tech findLayer $layer] getResistance] == 0.0} {
-    [$tech findLayer $layer] setResistance $m7_ohms
-  }
-}
+close $currents
 
 # FEED POINTS
 # A source is one grid node held at its rail's voltage. Each one is written
@@ -257,8 +287,6 @@ if {$level eq "top"} {
   }
 }
 
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
   if {[llength $feeds($net)] == 0} {
     utl::error FLW 961 "no feed point on $net"
@@ -277,10 +305,8 @@ foreach net {VDD VSS} {
 }
 
 # STATIC DROP
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -vsrc $out/sources_$net.loc \
-    -voltage_file $out/voltage_$net.csv -error_file $out/errors_$net.txt
-}
+set ::env(IR_STAGE) grid
+exec openroad -no_init -no_splash -threads [sta::thread_count] -exit $script >@ stdout 2>@ stderr
 
 set summary [open $out/summary.tsv w]
 puts $summary "level\t$level"
