@@ -114,7 +114,7 @@ $(BUILD)/$(1)/stamps/final.done: $(BUILD)/$(1)/stamps/eco.done
 .PHONY: checks-$(1) report-$(1)
 checks-$(1): $(BUILD)/$(1)/stamps/global_place.done
 	$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/checks.tcl RUN_LOG_NAME_STEM=checks \
-	  CHECK_ODB=3_3_place_gp.odb)
+	  CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(CURDIR)/flow/$(1)/func.sdc)
 
 # Figures of the placed block, and of the block with its clock tree where
 # that exists, for the run records.

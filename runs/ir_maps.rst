@@ -160,7 +160,54 @@ spreads the current.
 
 The slice's worst drop lies in the bottom rows, below its first M6 strap,
 where only the M1 and M2 rails and the M5 straps carry the current to the
-feeds at the M7 crossings. The own map reads the slice eight times higher
-than sign-off, which feeds the slice over the whole of its M6 supply pins;
-that gap was not resolved. At the top both tools put the worst drop at the
-estimate memory in the spine's east end.
+feeds at the M7 crossings. The own map read the slice eight times higher
+than sign-off. At the top both tools put the worst drop at the estimate
+memory in the spine's east end.
+
+Cause of the gap
+----------------
+
+PSM added the power that OpenSTA computes for every cell from the annotated
+activity to the power that the script sets for each instance. That hidden
+load was about 86 mW on the slice, unscaled, against the 37 mW meant to be
+counted. The script now writes each instance's power and solves the grid in
+a second OpenROAD run that reads no Liberty (commit ``8c42a7a``). Zeroing
+the activity was not enough, since the clock network keeps its own.
+
+We ran these experiments on the copy of the first routed slice, at 1.25
+times 29.6 mW. Sign-off's 0.78% and 0.79% at the workload are 0.98% and
+0.99% at 1.25 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own map
+     - VDD
+     - VSS
+   * - as it was
+     - 6.21%
+     - 5.53%
+   * - whole M6 straps fed
+     - 6.03%
+     - 5.34%
+   * - sign-off's instance powers
+     - 4.53%
+     - 4.04%
+   * - solver without Liberty
+     - 1.83%
+     - 1.63%
+   * - the same, whole M6 straps fed
+     - 1.78%
+     - 1.58%
+   * - the same, sign-off's instance powers
+     - 1.25%
+     - 1.28%
+   * - the same, both
+     - 0.98%
+     - 0.99%
+
+With both of sign-off's inputs the own solve matches sign-off exactly. What
+is left is the spreading of RTL activity through the logic, which puts more
+current in the lanes, and the point feeds at slice 0's M7 crossings, which
+leave the outermost east M5 strap fed only through 5.4 um of M6 beside the
+residual memory. The slice remains over its share in both maps.

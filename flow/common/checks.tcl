@@ -6,9 +6,11 @@ set block [ord::get_db_block]
 set findings {}
 
 # CONSTRAINTS AS WRITTEN
-# The flow's own SDC copies drop what matched nothing, so the committed file is
-# read again and every warning counts.
-tee -quiet -variable sdc_log [list read_sdc $::env(SDC_FILE)]
+# The flow's own SDC copies drop what matched nothing, so the committed
+# functional file is read again and every warning counts. The flow's SDC
+# leaves scan_en free and out of timing, which would count every scan enable
+# pin as unconstrained.
+tee -quiet -variable sdc_log [list read_sdc $::env(CHECK_SDC)]
 foreach line [split $sdc_log "\n"] {
   if {[regexp {(WARNING|ERROR) STA-|^Warning|^Error} $line]} {
     lappend findings "sdc: $line"
