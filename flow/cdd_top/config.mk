@@ -90,10 +90,12 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # VIEWS
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/cdd_slice_typ.lib
 # ECO
-# The routed database is repaired only where extracted slack falls short of
-# these margins (ps). Repair is off: in a fresh session repair needs global
-# routes, and global_route builds none on a routed database (RSZ-0074 on a
-# trial on the first routed top), so the stage only reports the slack.
-export ECO_REPAIR = 0
+# Hold is repaired on the routed database where extracted slack falls short
+# of the margin (ps), with delay cells in front of the endpoints, a round at
+# a time, on endpoints whose setup slack keeps the guard above its margin.
+export ECO_REPAIR = 1
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_ROUNDS = 5
+export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
+export ECO_HOLD_SETUP_GUARD = 30

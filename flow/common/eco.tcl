@@ -30,57 +30,95 @@ proc slack_line {label} {
   return [expr {min($setup, $hold_slow, $hold_fast)}]
 }
 
-# REPAIR
-# Only when extracted slack is short of the margins. The touched nets lose
-# their wires and are routed again, and the rest of the routing stays.
+# HOLD REPAIR
+# Only where extracted hold slack is short of the margin at either corner,
+# and only on endpoints whose setup keeps its margin. A delay cell goes in
+# front of each such endpoint, a round at a time. Resizer repair is not used:
+# in a fresh session it builds its parasitics on global routes, which a
+# routed database lacks (RSZ-0074). The touched nets lose their wires, and
+# global and detailed routing then see only them.
 set margin_setup $::env(ECO_SETUP_MARGIN)
 set margin_hold $::env(ECO_HOLD_MARGIN)
 set worst [slack_line before]
-if {$::env(ECO_REPAIR) && $worst < max($margin_setup, $margin_hold)} {
+set repaired 0
+if {$::env(ECO_REPAIR) && $worst < $margin_hold} {
   set block [ord::get_db_block]
-  set before {}
+  set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [$inst getPlacementStatus]
+  }
+  set added 0
+  set touched [dict create]
+  for {set round 0} {$round < $::env(ECO_HOLD_ROUNDS)} {incr round} {
+    set pins [dict create]
+    foreach corner {fast slow} {
+      foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $margin_hold \
+          -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [$end pin]
+        if {[get_property $pin is_port]} continue
+        dict set pins [get_full_name $pin] $pin
+      }
+    }
+    set inserted 0
+    dict for {name pin} $pins {
+      if {[get_property $pin slack_max] < $margin_setup + $::env(ECO_HOLD_SETUP_GUARD)} continue
+      set net [get_full_name [get_nets -of_objects $pin]]
+      dict set touched $net 1
+      set buffer eco_hold_$added
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list $pin] \
+        -buffer_name $buffer -net_name ${buffer}_net \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+          [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+      incr added
+      incr inserted
+    }
+    puts "ECO hold round $round: [dict size $pins] endpoints, $inserted delay cells"
+    if {$inserted == 0} break
   }
 
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $margin_setup -sequence unbuffer,vt_swap,sizeup,swap,buffer \
-    -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $margin_hold -verbose
+  # Only the new cells move in legalization.
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   check_placement -verbose
 
-  # Nets of every added, resized or moved instance are routed again.
-  set touched {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
+    if {![string match eco_hold_* [$inst getName]]} continue
     foreach term [$inst getITerms] {
       set net [$term getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+        dict set touched [$net getName] 1
       }
     }
   }
-  puts "ECO [dict size $touched] nets to route again"
-  dict for {name net} $touched {
+  puts "ECO $added delay cells, [dict size $touched] nets to route again"
+  dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
   global_connect
+  global_route -allow_congestion -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+  set repaired [expr {$added > 0}]
 }
 
 # An unrepaired database is passed on as the file that detailed routing
 # wrote. A repaired one is written as it stands, with the patches of the
 # ECO's own detailed route; the final stage's report gives its slack.
-if {$::env(ECO_REPAIR) && $worst < max($margin_setup, $margin_hold)} {
+if {$repaired} {
   orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 } else {
   file copy -force $::env(RESULTS_DIR)/5_2_route_drt.odb $::env(RESULTS_DIR)/5_2_route.odb
