@@ -58,3 +58,47 @@ Causes
 None of these was fixed in this pass: the hold and buffer fixes need the
 slice to be routed again from its clock tree, and the top was already
 routed on these views.
+
+Second whole run
+----------------
+
+The slice was built again from synthesis with the changes these causes
+called for: ``flow.sdc`` now takes out every case analysis, so that
+``bist_sel`` is buffered and the BIST and shift paths are hold-repaired; the
+scan stitcher gives every scan port a buffer of its own; a band of M5 straps
+at a quarter pitch covers the residual memory and the east edge; the bench
+ignores handshakes while a reset pin is low. ``make signoff`` then ran
+``signoff run signoff/cdd_slice.toml -j 7`` beside the top's build. The
+verdict was SIGNOFF FAIL with 24 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first item
+   * - slack, electrical
+     - pass, but the pending rows matched nothing
+     - setup +32.6 ps at SS in func (mbist +87.1 ps); hold +5.7 ps at FF and
+       +19.9 ps at SS in every mode
+   * - gatesim
+     - pass, 24 of 24
+     -
+   * - ir
+     - open, 0 of 2
+     - 0.45% VDD, 0.46% VSS (3.24 mV) at ``clkbuf_4_5_0_clk_regs`` (75.6,
+       32.7) um, limit 0.4%
+   * - record
+     - 13 of 15
+     - hold and wire length moved from the recorded first run
+   * - the rest
+     - pass
+     - 0 router violations, DRC deck 0, coverage 100% and 100%, mutants
+       96.7% and 85.0%, 29.8 mW, 41,921 cells placed, latency 281 ps and
+       skew 29 ps at SS
+
+The pending rows for slack and port buffers were taken out and the figures
+recorded with ``scripts/record_signoff.py``. The band moved the worst drop
+off the residual memory (0.78% there in the first run) to the clock tree's
+level-4 buffers west of it. The rest of the east half needs a denser M5 or
+M6 set, and that means building both levels again.
