@@ -93,7 +93,7 @@ $(BUILD)/$(1)/stamps/route.done: $(BUILD)/$(1)/stamps/cts.done $(BUILD)/$(1)/sta
 # the ECO margins, then filler cells.
 $(BUILD)/$(1)/stamps/eco.hash: FORCE
 	@$(STAMP) $$@ flow/common/eco.tcl flow/common/extract.tcl flow/$(1)/flow.sdc \
-	  $(wildcard flow/$(1)/eco_pre.tcl) \
+	  $(wildcard flow/$(1)/eco_pre.tcl flow/$(1)/eco_post.tcl) \
 	  --section flow/$(1)/config.mk:ECO
 
 $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/route.done $(BUILD)/$(1)/stamps/eco.hash
@@ -102,6 +102,10 @@ $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/route.done $(BUILD)/$(1)/sta
 	$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
 	  EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SPEF=5_2_eco_before.spef)
 	$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_eco)
+	$(if $(wildcard flow/$(1)/eco_post.tcl),$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_extract_after EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=5_2_eco_after.spef))
+	$(if $(wildcard flow/$(1)/eco_post.tcl),$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_post.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco_post))
 	$(call orfs,$(1),do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $$@
 

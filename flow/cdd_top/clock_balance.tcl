@@ -5,7 +5,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # BRANCH LEAVES
 # Each register branch is walked from its head down to the nets that drive
-# registers.
+# registers. A net with only the tree builder's dummy loads is no leaf: on
+# the second routed top a memory clock pin joined such a net two levels up,
+# and its load made 92 ps of skew into the scaler.
 set heads [lsort [lmap inst [$block getInsts] {
   expr {[string match clk_top_head_* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
@@ -22,9 +24,10 @@ foreach head $heads {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
         lappend pending [$inst findITerm Y]
-      } else {
+      } elseif {[$master isSequential]} {
         incr sinks
       }
     }
