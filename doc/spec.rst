@@ -753,13 +753,17 @@ slice's internal insertion from its Liberty. The spine memories hang on the
 register leaves.
 
 The ECO stage extracts the routed database in a session of its own and
-reads the SPEF for each corner in a second session, which can repair setup
-and hold where slack is under 5 ps and reroute the touched nets. Repair is
-switched off at both levels (``ECO_REPAIR = 0``): repair in a fresh session
-needs global routes, and ``global_route`` there finds every net already
-routed and builds none (``RSZ-0074`` on a trial on the first routed top). The
-stage therefore reports the extracted slack only, and passes on the database
-that detailed routing wrote.
+reads that SPEF for each corner in the next session, since extraction drops
+the router's patches from the database in memory. Where hold slack is under
+5 ps at either corner, a delay cell (``BUFx2_ASAP7_75t_R``) goes in front of
+each endpoint whose setup keeps 30 ps over its margin, a round at a time.
+Only the new cells are legalized, the touched nets lose their wires, and
+global and detailed routing then see only those nets. At the top a last
+session, on a second extraction, gives the cells of paths short of 5 ps of
+setup their SLVT twins, which keep the footprint and the routing. The
+resizer is not used: in a fresh session it builds its parasitics on global
+routes, and a routed database has none (``RSZ-0074``). The slice meets its
+margins without repair, and its stage only reports the slack.
 
 The slice's views for the top are written from the final database, one
 Liberty a corner in an openroad session of its own, from ``func.sdc``

@@ -50,3 +50,43 @@ stage had extracted parasitics and then written the database, and
 ``extract_parasitics`` drops the router's patches. The stage now passes an
 unrepaired database on as detailed routing wrote it, and ``lvs`` passed on
 the rebuilt GDS (7 of 7 items).
+
+Second build
+------------
+
+The slice was built again from synthesis (``make views-slice`` at 8
+threads, then the views) with the flow SDC free of every case analysis, a
+buffer at each scan port, and the M5 band over the residual memory. The
+first try stopped at the clock tree with a 15 ps hold margin: repair ran out
+of buffers (``RSZ-0060`` at 7,343) on the scan paths, so the margin went back
+to 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time
+   * - synthesis to placement
+     - 34,669 cells synthesized, 61% placed
+     - 8 min
+   * - clock tree and repair
+     - 6,493 hold buffers, 63% utilization
+     - 1 min 54 s
+   * - global route and repair
+     - 0 overflow (M2 44.0%, M3 53.4%, M4 19.8%, M5 15.4%, M6 0.8%); 222
+       hold buffers; clock slack +39.6 ps
+     - 3 min 53 s
+   * - detailed route
+     - 13,734 violations after iteration 0, then 1,930, 1,604, 39, 2, 2, 0
+     - 54 min 42 s
+   * - ECO stage (report only)
+     - setup +32.6 ps at SS, hold +19.7 ps at SS and +5.7 ps at FF
+     - 2 min
+   * - fill, final report, GDS, views
+     - 41,921 cells, 7,704 um2, 67% of the core
+     - 4 min
+
+The hold figures now cover the BIST and scan paths, which the flow SDC
+times as well. Sign-off's second whole run on this slice is in
+``signoff_slice.rst``.
