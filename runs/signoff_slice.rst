@@ -102,3 +102,8 @@ recorded with ``scripts/record_signoff.py``. The band moved the worst drop
 off the residual memory (0.78% there in the first run) to the clock tree's
 level-4 buffers west of it. The rest of the east half needs a denser M5 or
 M6 set, and that means building both levels again.
+
+A third whole run on the same slice, after the pending rows and the
+recorded figures were brought up to date (``make NUM_CORES=4
+signoff-slice``, 17 min 9 s), gave SIGNOFF OPEN: 27 checks passed and only
+ir stays open, at the figures above.
