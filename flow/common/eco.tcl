@@ -110,8 +110,25 @@ if {$::env(ECO_REPAIR) && $worst < $margin_hold} {
     }
   }
   global_connect
-  global_route -allow_congestion -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
+
+  # Detailed routing can stop on a pin that lost its access points next to a
+  # new cell (DRT-1231), on a net that was not touched. That net loses its
+  # wires as well, and routing starts again.
+  for {set attempt 0} {1} {incr attempt} {
+    global_route -allow_congestion -verbose
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1} message]} {
+      break
+    }
+    if {$attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+      error $message
+    }
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    puts "ECO no access to $inst_name/$pin_name: [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set repaired [expr {$added > 0}]
 }
 
