@@ -100,6 +100,34 @@ if {$::env(ECO_REPAIR) && $worst < $margin_hold} {
       }
     }
   }
+  # A new cell can take the access points of its neighbours' pins
+  # (DRT-1231 in detailed routing, on a net that was not touched). The nets
+  # of every cell within 2 um of a new one are routed again as well.
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[string match eco_hold_* [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
   puts "ECO $added delay cells, [dict size $touched] nets to route again"
   dict for {name flag} $touched {
     set net [$block findNet $name]
@@ -111,24 +139,8 @@ if {$::env(ECO_REPAIR) && $worst < $margin_hold} {
   }
   global_connect
 
-  # Detailed routing can stop on a pin that lost its access points next to a
-  # new cell (DRT-1231), on a net that was not touched. That net loses its
-  # wires as well, and routing starts again.
-  for {set attempt 0} {1} {incr attempt} {
-    global_route -allow_congestion -verbose
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1} message]} {
-      break
-    }
-    if {$attempt >= 5 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
-      error $message
-    }
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set net [$iterm getNet]
-    puts "ECO no access to $inst_name/$pin_name: [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  global_route -allow_congestion -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
   set repaired [expr {$added > 0}]
 }
 
