@@ -77,7 +77,10 @@ if {$::env(ECO_REPAIR) && $worst < $margin_hold} {
     if {$inserted == 0} break
   }
 
-  # Only the new cells move in legalization.
+  # Only the new cells move in legalization, each with two free sites on
+  # either side: abutted, one took the access points of a scan flop's pin
+  # (DRT-1231 on the second routed top).
+  set_placement_padding -instances [get_cells eco_hold_*] -left 2 -right 2
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
