@@ -90,10 +90,14 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # VIEWS
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/cdd_slice_typ.lib
 # ECO
-# Hold is repaired on the routed database where extracted slack falls short
-# of the margin (ps), with delay cells in front of the endpoints, a round at
-# a time, on endpoints whose setup slack keeps the guard above its margin.
-export ECO_REPAIR = 1
+# Hold can be repaired on the routed database where extracted slack falls
+# short of the margin (ps), with delay cells in front of the endpoints, a
+# round at a time, on endpoints whose setup slack keeps the guard above its
+# margin. It is off: on the second routed top (38 cells for -0.5 ps at FF)
+# detailed routing stopped every time on u_scaler.top_i[7]_reg/SE without
+# access points (DRT-1231), with neighbours' nets rerouted and padding too.
+# The setup swaps of eco_post.tcl run either way.
+export ECO_REPAIR = 0
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_ROUNDS = 5
