@@ -182,3 +182,25 @@ Not checked
   cell; they are estimates. The trunk's double-width routing is not yet
   routed, and ``make clock-insertion`` on routed views has not been run.
 * Sign-off's timing and clock checks were not run on this database.
+
+One register tree
+-----------------
+
+The four register branches left 97 ps between two of them in the first
+routed top. The top's 3,854 registers now hang on one head buffer at the
+centroid of their clock pins, fed from the net that feeds the H-tree root,
+and the tree builder makes one tree below it (4,139 sinks with dummy loads,
+318 leaf buffers, depth 7 to 8). A trial on the first placement with the
+head behind a tap buffer at the root put the registers 62 ps after the
+slices' registers before any delay buffer, so the tap was left out.
+
+From the second routed top's log::
+
+    [INFO FLW-0963] clk_top_head_0: 454.2 ps before, 478.8 ps after 1 delay buffers
+    [INFO FLW-0964] slice pins at 213.8 ps, slice registers at 463.8 ps
+
+One delay buffer brings the registers' mean 15 ps past the target, and none
+would have left it 9.6 ps short. The balance script adds a stage whenever
+the shortfall is over 5 ps. Memory clock pins join only nets that drive
+registers: the tree builder's dummy loads made a net two levels up count
+as a leaf, and ``u_norm_mem``'s pin on it slowed a whole subtree by 92 ps.

@@ -95,3 +95,62 @@ Final
 The final top has 42,365 instances besides fill (42,355 cells and 10
 macros), 79.1% of the core with the slices counted as placed area, and
 the final report's estimate of 142 mW at its default activity.
+
+Second routed top
+-----------------
+
+The top was built again from synthesis on the slice's second build
+(``make NUM_CORES=8 final-top``), with the flow SDC free of every case
+analysis, scan port buffers, repair 20% inside the slew and capacitance
+limits, one register tree fed beside the H-tree root, the trunk on the
+default routing rule, and memory clock pins only on register leaves. A
+first try kept a memory pin on a dummy-load net two levels up the tree: its
+load put 92 ps of skew into the scaler (-7.3 ps after the tree, traced on a
+copy), and the run was stopped and built again from the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS at SS (ps)
+     - Hold
+     - Result
+     - Time
+   * - clock tree and repair
+     - -3.1
+     - met at the 10 ps margin, 1,428 hold buffers
+     - 4,139 sinks, depth 7 to 8, one delay buffer at the head
+     - 4 min 4 s
+   * - global route and repair
+     - -17.0 (estimated, 6 endpoints)
+     - 296 hold buffers
+     - 0 overflow
+     - 9 min 12 s
+   * - detailed route
+     -
+     -
+     - 9,322 violations after iteration 0, then 743, 442, 9, 0
+     - 21 min 28 s
+   * - extracted (ECO stage)
+     - -0.1
+     - +20.4 ps at SS, -0.5 ps at FF
+     -
+     - 2 min
+   * - SLVT swaps (ECO stage)
+     - +7.7
+     - unchanged
+     - 6 cells on ``u_scaler.mantissa_q_n[1]_reg`` to ``low_q[40]``
+     - 1 min
+   * - final report
+     - +7.7
+     - -0.5 at FF
+     - 97,256 um2 with the slices, 79% of the core
+     - 3 min 30 s
+
+The detailed route left no violation, against 21 markers on the trunk's
+double-width nets in the first routed top. The hold repair of the ECO stage
+(38 delay cells for the -0.5 ps) was tried three times: each time detailed
+routing stopped with ``DRT-1231`` on ``u_scaler.top_i[7]_reg/SE``, also with
+the nets of every cell within 2 um of a new one rerouted and with two free
+sites beside each new cell. Repair is off until the cause is found, and the
+-0.5 ps stays open.
