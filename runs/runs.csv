@@ -24,3 +24,7 @@ slice_route,2026-12-25,cdd_slice,final,21.3,0,-1.4,0,0,7710,67.4,43029,slice_rou
 top_cts_views,2026-12-25,cdd_top,clock tree,-21.0,-57.4,,,,,,,top_route.rst
 top_grt_views,2026-12-25,cdd_top,global route,-34.6,-122.0,,0,,,,,top_route.rst
 top_route,2026-12-25,cdd_top,final,-5.4,-9.5,-3.0,0,21,97236,79.1,42365,top_route.rst
+slice_route2,2026-12-25,cdd_slice,final,32.6,0,5.7,0,0,7704,67,41921,slice_route.rst
+top_cts_single_tree_trial,2026-12-25,cdd_top,clock tree,10.0,,5.4,,,,,,top_clock_tree.rst
+top_cts_memory_pin_on_dummy_net,2026-12-25,cdd_top,clock tree,-7.3,,,,,,,,top_route.rst
+top_route2,2026-12-25,cdd_top,final,7.7,0,-0.5,0,0,97256,79,,top_route.rst
