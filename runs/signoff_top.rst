@@ -94,3 +94,87 @@ Own checks on both final netlists
      - pass, 72 chains: 0 to 63 through the slices (800 or 801 flops), 64 to 70 (549 or 550), 71 on ctl_clk (157)
    * - ``make ir-maps``
      - fail: slice 6.22% VDD and 5.53% VSS against 0.5%; top 2.65% VDD against 2.5%, VSS 2.39% (``ir_maps.rst``)
+
+Second whole run
+----------------
+
+The top was built again on the slice's second build (``top_route.rst``,
+"Second routed top") and ``make NUM_CORES=8 signoff-top`` ran
+``signoff run signoff/cdd_top.toml -j 8`` whole (30 min 34 s). The verdict
+was SIGNOFF FAIL with 22 checks passed. Three of the five failures were
+pending rows under which nothing failed any more (slack, routing and drc),
+and one was the record of the first run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure or first item
+   * - slack
+     - pass, pending row removed
+     - setup +7.7 ps at SS (the scaler, after six SLVT swaps), hold +2.0 ps
+       at FF in every mode
+   * - routing, drc
+     - pass, pending rows removed
+     - 0 router violations; DRC deck 0 on 252 windows
+   * - lvs, ir, equiv, crossings, power, mutants, coverage and the rest
+     - pass
+     - IR 1.45% at 262.4 mW (limit 2.0%); mutants 90.0% and 85.0%;
+       coverage 99.8% lines, 99.7% branches
+   * - clocks
+     - 21 of 24
+     - clock-pin slew at TT 122.6 ps against 60 at
+       ``u_rst_sync.meta_reg/CLK``, 6 of 4,108 pins, in every mode
+   * - electrical
+     - open, 10 of 19
+     - slew at 23 pins at SS, worst ``wire2451/A`` 401.7 ps against 320
+   * - gatesim
+     - open, 0 of 24
+     - the slice RTL's checks in ``cdd_slice_ctrl.sv`` fire from random
+       starts before reset
+   * - levels
+     - open
+     - the slice's run is OPEN on its IR drop
+   * - record
+     - 15 of 16
+     - hold moved from the first run; figures recorded since
+
+Latency is 448 ps and skew 73 ps at SS by sign-off's measure, port skew
+39 ps. The first run's electrical misses on scan inputs and the scan-out
+gate's load are gone, and so are its 21 router and 30 deck markers.
+
+Causes of what is left
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The reset synchronizer ``u_rst_sync`` is placed near ``rst_n`` at the south
+  edge, far from the spine, and the tree builder drives its clock pins from
+  a level-5 buffer over that distance. It needs a region near the spine or a
+  buffer of its own.
+* The slew misses are at the inputs of the placer's long-wire buffers, which
+  read about 25% slower once extracted than estimated. Design repair after
+  routing would reach them, and the ECO stage has none yet.
+* The gatesim misses need the same first-reset guard in three more slice
+  files as in the delay line. With it the slice's synthesized netlist has
+  142 cells fewer (34,527), so it means building both levels again.
+
+Own checks on the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - pass in every mode at SS and FF: setup +7.7 ps (SS), hold +2.0 ps (FF)
+   * - ``make clock-insertion``
+     - fail at SS: insertion 395 to 535 ps (limit 595), skew 131.0 ps
+       against 100, latest at ``u_est_mem.u_macro/rclk``; pass at FF (88.8
+       ps)
+   * - ``make xcheck-final``
+     - pass, 20 probes known after reset, both reset orders
+   * - ``make mbist-netlist``
+     - pass, 26 macros, done 3,256 clk cycles after start
+   * - ``make slvt``
+     - pass, slice 13.88%, top 11.41%
