@@ -211,3 +211,46 @@ is left is the spreading of RTL activity through the logic, which puts more
 current in the lanes, and the point feeds at slice 0's M7 crossings, which
 leave the outermost east M5 strap fed only through 5.4 um of M6 beside the
 residual memory. The slice remains over its share in both maps.
+
+Second build
+------------
+
+``make ir-maps`` ran on the final databases of both second builds, with the
+grid solved without Liberty, each level scaled to sign-off's workload power
+(slice 29.8 mW, top 262.4 mW) and counted at 1.25 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Counted (mW)
+     - VDD
+     - VSS
+     - Limit
+   * - slice
+     - 37.3
+     - 2.26% at (64.3, 44.3) um
+     - 2.29% at (64.9, 45.1) um
+     - 0.5%, miss
+   * - top
+     - 328.0
+     - 1.40% at (390.8, 148.5) um
+     - 1.27%
+     - 2.5%, pass
+
+The slice's worst spot lies in the lanes between the lane band and the
+residual memory's band, where only the main 5.4 um set of M5 straps runs,
+as in sign-off's map. The own map spreads RTL activity through the logic
+and so reads the lanes higher than sign-off. One weakness of the script was
+found and not changed: it scales every instance to sign-off's total after
+raising each memory to its floor, so the memories count less than the
+floor (the residual memory 2.0 mW against sign-off's 5.9 mW) and the
+standard cells more.
+
+A placement trial of seven slice grids, each solved with sign-off's own
+instance powers, put M5 at 2.7 um pitch over the whole slice at 0.28% VDD
+and 0.29% VSS at the workload, against 0.45% and 0.46% for the committed
+grid. Built through global routing, that grid had no overflow and clock
+slack +18.0 ps (+39.6 ps on the committed grid), and its detailed route
+was converging (54 violations after the third iteration) when it was
+stopped for time. It is not in the flow yet.

@@ -10,15 +10,15 @@ SystemVerilog RTL to GDS, as eight copies of one hardened antenna slice
 
 ![Top routed with the eight slices, M4 to M7](doc/images/top_routed.png)
 
-The design is not signed off. Both levels are built to GDS by `make`: the
-slice is routed clean and its whole sign-off run passed 23 checks (and
-gatesim in a later run), with hold in its test modes, three port buffers
-and its IR drop listed as misses. The top is routed on the slice's views
-with 21 markers left on its clock trunk, setup 5.4 ps short in the
-reduction, hold short in the test modes, slew on scan inputs, clock skew
-over its limit and gatesim failing on an RTL assertion. Every open item,
-with its figure, is in `signoff/pending`, and the runs that made the
-figures are in `runs/`.
+The design is not signed off. Both levels are built to GDS by `make`. The
+slice is routed clean and its whole sign-off run is OPEN on one item, its IR
+drop (0.45% against 0.4%). The top, routed on the slice's views, meets
+setup (+7.7 ps) and hold (+2.0 ps) in every mode and corner, in sign-off and
+in flat timing, with no router or DRC marker. Its run still fails on the
+clock-pin slew of the reset synchronizer, on slew at 23 long-wire buffer
+inputs and on gate-level simulation, where three of the slice RTL's checks
+fire before reset. Every open item, with its figure, is in
+`signoff/pending`, and the runs that made the figures are in `runs/`.
 
 RTL freeze: the RTL is frozen at commit `c112bf2`, its last change, after
 the first pass of both levels to GDS. A later RTL change needs a reason
@@ -32,25 +32,28 @@ Each figure names the run that made it; run records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sweep throughput | 384 cycles a symbol | 384 (768 at `LANES = 1`) | sign-off bench, workload run; `make lanes1` |
-| Setup and hold, slice | >= 0 in every mode and corner | setup +21.3 ps (SS); hold func +1.9 ps (FF), shift and mbist -25.8 ps (FF) | `runs/signoff_slice.rst` |
-| Setup and hold, top | >= 0 in every mode and corner | setup -5.4 ps at SS (2 endpoints); hold -2.2 ps at FF in func, -39.0 ps (SS) and -27.5 ps (FF) in shift, -27.5 ps (FF) in mbist | `runs/signoff_top.rst` |
+| Setup and hold, slice | >= 0 in every mode and corner | setup +32.6 ps (SS); hold +5.7 ps (FF), +19.9 ps (SS) in every mode | `runs/signoff_slice.rst` |
+| Setup and hold, top | >= 0 in every mode and corner | setup +7.7 ps (SS); hold +2.0 ps (FF) in every mode | `runs/signoff_top.rst` |
 | Routing, slice | no violation | 0 router violations, DRC deck 0 | `runs/signoff_slice.rst` |
-| Routing, top | no violation | 21 RectOnly markers on the H-tree's trunk nets | `runs/signoff_top.rst` |
-| Slice cells | 24,000 planned, 72,000 ceiling | 34,491 at synthesis, 41,524 placed | `runs/signoff_slice.rst` |
-| Top cells | 12,000 planned, 36,000 ceiling | 26,150 at synthesis | `runs/first_synthesis.rst` |
-| Slice utilization | 53% placed | 53.1% placed, 67.4% routed | `scripts/check_targets.py`, `runs/slice_route.rst` |
-| Workload power | 250 to 300 mW planned | 261.2 mW (slice 29.6 mW) | `runs/signoff_top.rst` |
+| Routing, top | no violation | 0 router violations, DRC deck 0 | `runs/signoff_top.rst` |
+| Electrical, top | Liberty's slew and load | slew over 320 ps at 23 pins (401.7 ps worst), miss | `runs/signoff_top.rst` |
+| Clock-pin slew, top | 60 ps at TT | 122.6 ps at the reset synchronizer, 6 pins, miss | `runs/signoff_top.rst` |
+| Slice cells | 24,000 planned, 72,000 ceiling | 34,669 at synthesis, 41,921 routed | `runs/slice_route.rst` |
+| Top cells | 12,000 planned, 36,000 ceiling | 26,063 at synthesis, 31,348 routed | `runs/signoff_top.rst` |
+| Slice utilization | 53% placed | 61% placed, 67% routed | `runs/slice_route.rst` |
+| Workload power | 250 to 300 mW planned | 262.4 mW (slice 29.8 mW) | `runs/signoff_top.rst` |
 | Channels between slices | at most 12 um | 8.64 um | `flow/cdd_top/die.tcl` |
-| SLVT share | at most 32% a level | slice 12.1% routed, top 11.2% routed | `make slvt` |
-| Clock insertion and skew | at most 595 ps, 100 ps | at most 484 ps at SS; skew 138.8 ps at SS (miss), 91.0 ps at FF | `make clock-insertion` |
-| Static IR drop, slice | 0.4% at the workload (0.5% at 1.25 times) | 0.78% VDD, 0.79% VSS at 29.6 mW; own map 6.2% at 1.25 times | `runs/signoff_slice.rst`, `make ir-maps` |
-| Static IR drop, top | 2.0% at the workload (2.5% at 1.25 times) | 1.46% at 261 mW; own map 2.65% VDD and 2.39% VSS at 1.25 times | `runs/signoff_top.rst`, `make ir-maps` |
+| SLVT share | at most 32% a level | slice 13.9%, top 11.4% | `make slvt` |
+| Clock insertion and skew | at most 595 ps, 100 ps | at most 535 ps at SS; skew 131.0 ps at SS (miss), 88.8 ps at FF | `make clock-insertion`, `runs/signoff_top.rst` |
+| Static IR drop, slice | 0.4% at the workload (0.5% at 1.25 times) | 0.45% VDD, 0.46% VSS at 29.8 mW (miss); own map in `runs/ir_maps.rst` | `runs/signoff_slice.rst`, `make ir-maps` |
+| Static IR drop, top | 2.0% at the workload (2.5% at 1.25 times) | 1.45% at 262.4 mW; own map in `runs/ir_maps.rst` | `runs/signoff_top.rst`, `make ir-maps` |
 | Memory BIST | all 26 macros pass | pass on both final netlists | `make mbist-netlist`, `runs/signoff_top.rst` |
 | Coverage | 90% lines and branches | slice 100% and 100%; top 99.8% and 99.7% | `runs/signoff_slice.rst`, `runs/signoff_top.rst` |
-| Mutants | 26 of 30, 14 of 20 | slice 29 and 17; top 27 and 17 | `doc/verification.rst` |
+| Mutants | 26 of 30, 14 of 20 | slice 29 and 17; top 27 and 17 | `runs/signoff_slice.rst`, `runs/signoff_top.rst` |
 | Four-state reset | no unknown control output | 20 probes known on the RTL and on both final netlists | `make xcheck`, `make xcheck-final` |
-| Scan shift | every chain flushes | slice's 8 chains and the top's 72 on the final netlists | `runs/gate_sims.rst`, `runs/signoff_top.rst` |
-| Flat timing | no miss across both levels | setup -5.4 ps (SS); hold -27.5 ps in shift and mbist (FF) | `make flat-timing`, `runs/signoff_top.rst` |
+| Scan shift | every chain flushes | SCANRESULT | `make scan-shift` |
+| Gate-level simulation, top | every sign-off run passes | 0 of 24, slice RTL checks fire before reset (miss) | `runs/signoff_top.rst` |
+| Flat timing | no miss across both levels | pass: setup +7.7 ps (SS), hold +2.0 ps (FF), every mode | `make flat-timing`, `runs/signoff_top.rst` |
 
 ![Routed slice, M4 to M6](doc/images/slice_routed.png)
 
@@ -89,8 +92,8 @@ calls it): the sign-off lock, design, bench, coverage and mutant checks on
 both levels, the early constraint checks, the slice through global
 placement and its clock-tree abstract, the floorplan and scan target
 check, the tests of the project's own checks, the four-state reset check
-and the SLVT share. A fresh clone took 29 minutes at 6 threads on a loaded machine (commit
-`ac4c484`). Build outputs go under
+and the SLVT share. A fresh clone took 28 minutes at 4 threads (commit
+`9a47865`). Build outputs go under
 `build/`, which may be a link to a scratch disk.
 
 ## Sign-off
@@ -103,13 +106,17 @@ project's own checks (`make own-checks`: scan shift, four-state reset on
 the final netlists, SLVT share, flat timing, clock insertion, IR maps,
 MBIST on the final netlists) and writes the hand-off views (`make handoff`:
 GDS, LEF, Liberty a corner, netlist, SPEF and SDC of both levels in
-`build/handoff`). It fails where any part fails. It has not yet run in one
-piece from a clean checkout; the stages that make it took, at 8 to 10
-threads, about 75 minutes for the slice to its views (49 in detailed
-routing), about 80 for the top from its floorplan (46 in detailed routing), 19
-minutes for the slice's sign-off run and 36 for the top's, and about 30
-for the own checks run side by side (the top's scan shift alone takes 27),
-so a whole run takes about four hours.
+`build/handoff`). It fails where any part fails. The slice's sign-off
+run goes beside the top's build, and the top's beside the own checks. Run
+it as `make NUM_CORES=7 signoff` on a 15-core machine. It has not yet run in
+one piece from a clean checkout. The stages that make it took, at 8
+threads: about 72 minutes for the slice from synthesis to its views (55 in
+detailed routing), about 55 for the top from synthesis through its ECO stage
+and final report (21 in detailed routing), 17 minutes for the slice's
+sign-off run at 4 threads beside that, 31 for the top's, and about 50 for
+the own checks beside it (the top's scan shift is the longest), then about
+20 for the IR maps and the hand-off views. A whole run therefore takes
+about three and a half hours.
 
 The SDCs set no `set_max_transition -clock_path`, so there is no
 clock-path slew limit of the project's own to measure.
