@@ -247,7 +247,7 @@ raising each memory to its floor, so the memories count less than the
 floor (the residual memory 2.0 mW against sign-off's 5.9 mW) and the
 standard cells more.
 
-A placement trial of seven slice grids, each solved with sign-off's own
+A placement trial of five slice grids besides the committed one, each solved with sign-off's own
 instance powers, put M5 at 2.7 um pitch over the whole slice at 0.28% VDD
 and 0.29% VSS at the workload, against 0.45% and 0.46% for the committed
 grid. Built through global routing, that grid had no overflow and clock
