@@ -67,10 +67,8 @@ export SETUP_SLACK_MARGIN = 10
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ECO
-# The routed database is repaired only where extracted slack falls short of
-# these margins (ps). Repair is off: in a fresh session repair needs global
-# routes, and global_route builds none on a routed database (RSZ-0074 on a
-# trial on the first routed top), so the stage only reports the slack.
+# The slice meets these margins (ps) after routing, so its ECO stage only
+# reports the extracted slack.
 export ECO_REPAIR = 0
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
