@@ -178,3 +178,10 @@ Own checks on the second build
      - pass, 26 macros, done 3,256 clk cycles after start
    * - ``make slvt``
      - pass, slice 13.88%, top 11.41%
+   * - ``make scan-shift``
+     - pass: the slice's 8 chains, and the top's 72 (0 to 63 through the
+       slices, 800 or 801 flops; 64 to 70, 549 or 550; 71 on ``ctl_clk``,
+       157)
+   * - ``make ir-maps``
+     - slice 2.26% VDD and 2.29% VSS against 0.5% (miss), top 1.40% and
+       1.27% against 2.5% (``ir_maps.rst``)

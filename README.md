@@ -40,7 +40,7 @@ Each figure names the run that made it; run records are in `runs/`.
 | Clock-pin slew, top | 60 ps at TT | 122.6 ps at the reset synchronizer, 6 pins, miss | `runs/signoff_top.rst` |
 | Slice cells | 24,000 planned, 72,000 ceiling | 34,669 at synthesis, 41,921 routed | `runs/slice_route.rst` |
 | Top cells | 12,000 planned, 36,000 ceiling | 26,063 at synthesis, 31,348 routed | `runs/signoff_top.rst` |
-| Slice utilization | 53% placed | 61% placed, 67% routed | `runs/slice_route.rst` |
+| Slice utilization | 53% placed | 53.5% of the free core at global placement, 67% routed | `scripts/check_targets.py` in CI (commit `9a47865`), `runs/slice_route.rst` |
 | Workload power | 250 to 300 mW planned | 262.4 mW (slice 29.8 mW) | `runs/signoff_top.rst` |
 | Channels between slices | at most 12 um | 8.64 um | `flow/cdd_top/die.tcl` |
 | SLVT share | at most 32% a level | slice 13.9%, top 11.4% | `make slvt` |
@@ -51,7 +51,7 @@ Each figure names the run that made it; run records are in `runs/`.
 | Coverage | 90% lines and branches | slice 100% and 100%; top 99.8% and 99.7% | `runs/signoff_slice.rst`, `runs/signoff_top.rst` |
 | Mutants | 26 of 30, 14 of 20 | slice 29 and 17; top 27 and 17 | `runs/signoff_slice.rst`, `runs/signoff_top.rst` |
 | Four-state reset | no unknown control output | 20 probes known on the RTL and on both final netlists | `make xcheck`, `make xcheck-final` |
-| Scan shift | every chain flushes | SCANRESULT | `make scan-shift` |
+| Scan shift | every chain flushes | pass: the slice's 8 chains and the top's 72 on the final netlists of the second build | `make scan-shift`, `runs/signoff_top.rst` |
 | Gate-level simulation, top | every sign-off run passes | 0 of 24, slice RTL checks fire before reset (miss) | `runs/signoff_top.rst` |
 | Flat timing | no miss across both levels | pass: setup +7.7 ps (SS), hold +2.0 ps (FF), every mode | `make flat-timing`, `runs/signoff_top.rst` |
 
