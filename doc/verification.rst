@@ -214,6 +214,14 @@ tool reads the RTL without them, so they are never mutated themselves.
 The read-after-write assertion is active in every run, so every residual
 read of every sweep is checked at two lanes.
 
+A netlist starts from random register values, and its reset synchronizer
+releases ``rst`` only a few clk edges after the pin. The delay line's checks
+therefore wait for a first reset (``ifndef SYNTHESIS``). The other three
+modules' checks do not yet, and they fail every gate-level run of the top
+from random starts. The same guard there changes the slice's synthesized
+netlist (34,527 cells against 34,669), so it waits for the next build of
+both levels.
+
 One-lane workload
 -----------------
 
