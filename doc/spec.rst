@@ -757,13 +757,17 @@ reads that SPEF for each corner in the next session, since extraction drops
 the router's patches from the database in memory. Where hold slack is under
 5 ps at either corner, a delay cell (``BUFx2_ASAP7_75t_R``) goes in front of
 each endpoint whose setup keeps 30 ps over its margin, a round at a time.
-Only the new cells are legalized, the touched nets lose their wires, and
-global and detailed routing then see only those nets. At the top a last
-session, on a second extraction, gives the cells of paths short of 5 ps of
-setup their SLVT twins, which keep the footprint and the routing. The
+Only the new cells are legalized, with two free sites on either side, and
+the nets of the new cells and of every cell within 2 um of them lose their
+wires, so that global and detailed routing see only those nets. The
 resizer is not used: in a fresh session it builds its parasitics on global
-routes, and a routed database has none (``RSZ-0074``). The slice meets its
-margins without repair, and its stage only reports the slack.
+routes, and a routed database has none (``RSZ-0074``). This hold repair is
+switched off at both levels (``ECO_REPAIR = 0``). The slice meets its
+margins without it, and on the second routed top detailed routing stopped
+each time on a scan flop's pin without access points (``DRT-1231``). At the
+top a last session, on a second extraction, gives the cells of paths short
+of 5 ps of setup their SLVT twins, which keep the footprint and the
+routing.
 
 The slice's views for the top are written from the final database, one
 Liberty a corner in an openroad session of its own, from ``func.sdc``
