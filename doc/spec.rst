@@ -721,8 +721,8 @@ floorplanned, placed and routed on the routed slice's views.
      - M2 to M6, 10 ps setup margin at global route, antenna repair
      - M2 to M7, only M7 over the slices
    * - ECO
-     - extracted slack reported (repair off, see below)
-     - the same
+     - extracted slack reported (hold repair off, see below)
+     - the same, then SLVT swaps on paths short of setup
    * - final
      - fill, extraction, GDS
      - the same, slice GDS merged
