@@ -92,8 +92,8 @@ calls it): the sign-off lock, design, bench, coverage and mutant checks on
 both levels, the early constraint checks, the slice through global
 placement and its clock-tree abstract, the floorplan and scan target
 check, the tests of the project's own checks, the four-state reset check
-and the SLVT share. A fresh clone took 28 minutes at 4 threads (commit
-`9a47865`). Build outputs go under
+and the SLVT share. A fresh clone took 25 minutes at 6 threads (commit
+`08240f0`). Build outputs go under
 `build/`, which may be a link to a scratch disk.
 
 ## Sign-off
