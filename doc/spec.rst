@@ -793,6 +793,15 @@ Changes after the freeze:
   (``runs/signoff_top.rst``, 0 of 24), where the checks fired from random
   register values before the synchronized reset reached the slice. The
   checks sit under ``ifndef SYNTHESIS``, so the netlist does not change.
+* ``cdd_slice_ctrl.sv``, ``cdd_out_buf.sv``, ``cdd_stage_buf.sv``: their
+  simulation checks wait for a first reset in the same way, and sit under
+  ``ifndef SYNTHESIS``. Reason: the same failing test after the first
+  change; every run of the second top's gate-level simulation stopped on
+  ``cdd_slice_ctrl``'s check of a staged word written with an update
+  pending, before the reset reached the slice. Before this change the
+  checks stood outside ``ifndef SYNTHESIS`` and synthesis kept logic for
+  them: the slice synthesizes to 34,530 cells against 34,669 before, so
+  both levels were built again (third build).
 
 Continuous integration
 ----------------------

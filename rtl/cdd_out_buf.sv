@@ -108,8 +108,17 @@ module cdd_out_buf
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // A netlist starts from random register values and its reset synchronizer
+  // releases rst only after a few clk edges, so the checks wait for a first
+  // reset before they judge the state.
+  bit armed = 1'b0;
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1) armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (armed && !rst) begin
       assert (!(pop && !beat_valid))
         else $error("output buffer: pop with no beat presented");
       assert (!(write && stored == COUNT_W'(OBUF_WORDS)))
@@ -118,5 +127,6 @@ module cdd_out_buf
         else $error("output buffer: last-user window started before the buffer drained");
     end
   end
+`endif
 
 endmodule

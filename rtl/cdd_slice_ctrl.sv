@@ -526,8 +526,17 @@ module cdd_slice_ctrl
     end
   end
 
+`ifndef SYNTHESIS
+  // A netlist starts from random register values and its reset synchronizer
+  // releases rst only after a few clk edges, so the checks wait for a first
+  // reset before they judge the state.
+  bit armed = 1'b0;
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1) armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (armed && !rst) begin
       assert (!(rsd_ren && pending[rsd_raddr]))
         else $error("residual word %0d read before its update was written (loop too long)", rsd_raddr);
       assert (!(stg_write && pending[stg_addr]))
@@ -544,5 +553,6 @@ module cdd_slice_ctrl
         else $error("delta arrived with no window in flight");
     end
   end
+`endif
 
 endmodule

@@ -131,13 +131,23 @@ module cdd_stage_buf
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // A netlist starts from random register values and its reset synchronizer
+  // releases rst only after a few clk edges, so the checks wait for a first
+  // reset before they judge the state.
+  bit armed = 1'b0;
   always @(posedge clk) begin
-    if (!rst) begin
+    if (rst === 1'b1) armed <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (armed && !rst) begin
       assert (!(take && !head_valid))
         else $error("staging: word taken from an empty buffer");
       assert (used_next <= (COUNT_W+1)'(DEPTH))
         else $error("staging: overflow, more than %0d words", DEPTH);
     end
   end
+`endif
 
 endmodule

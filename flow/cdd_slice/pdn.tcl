@@ -20,41 +20,23 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing \
   -pitch $m6_pitch -offset $m6_offset
 
-# LANE BAND
-# The lanes beside the channel banks draw the most current. A second set of M5
-# straps halves the pitch there, between the straps of the main set.
-set bank_width 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $bank_master} {
-    set bank_width [expr {max($bank_width, double([[$inst getBBox] xMax]) / $dbu)}]
-  }
-}
-set first [expr {ceil(($bank_width - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset + $m5_pitch / 2.0}]
-set count [expr {int(ceil($lane_band / $m5_pitch))}]
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
-  -pitch $m5_pitch -offset $first -number_of_straps $count
-
 # RESIDUAL MEMORY BAND
 # The residual memory draws the most of any one cell (5.9 mW of the slice's
-# 29.6 mW in sign-off's first whole run) through its M4 bars, and the main set
-# crossed it with a single strap of each supply: the drop peaked there at
-# 0.78%. Three more straps each pitch, between those of the main set, run
-# from just west of the memory to the east edge.
+# 29.8 mW) through its M4 bars. One more strap each pitch, between those of
+# the main set, runs from just west of the memory to the east edge.
 set residual_west $die_width
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $residual_master} {
     set residual_west [expr {min($residual_west, double([[$inst getBBox] xMin]) / $dbu)}]
   }
 }
-set band_west [expr {$residual_west - $m5_pitch / 2.0}]
+set band_west [expr {$residual_west - $m5_pitch}]
 set band_east [expr {$die_width - 2 * $m5_width - $m5_spacing}]
-foreach shift [list [expr {$m5_pitch / 4.0}] [expr {$m5_pitch / 2.0}] [expr {3.0 * $m5_pitch / 4.0}]] {
-  set first [expr {ceil(($band_west - $m5_offset - $shift) / $m5_pitch) * $m5_pitch + $m5_offset + $shift}]
-  set count [expr {int(floor(($band_east - $first) / $m5_pitch)) + 1}]
-  if {$count < 1} continue
-  add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
-    -pitch $m5_pitch -offset $first -number_of_straps $count
-}
+set shift [expr {$m5_pitch / 2.0}]
+set first [expr {ceil(($band_west - $m5_offset - $shift) / $m5_pitch) * $m5_pitch + $m5_offset + $shift}]
+set count [expr {int(floor(($band_east - $first) / $m5_pitch)) + 1}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+  -pitch $m5_pitch -offset $first -number_of_straps $count
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -57,6 +57,47 @@ foreach name $::clock_tree_memory_pins {
     [[lindex $nearest 1] getName] [expr {double([lindex $nearest 0]) / $dbu}]]
 }
 
+# FAR SINKS
+# The tree builder can hang a lone register on an upper level of the tree. On
+# the second routed top the reset synchronizer's first stage, at the south
+# edge by rst_n, was clocked from a level-5 buffer 142 um away: its clock pin
+# and the other pins of that net read 122.6 ps of slew at TT against 60. A
+# register clock pin further than clock_far_sink um from the buffer that
+# drives it gets a buffer of its own, midway between the two, before the
+# branches are balanced.
+set clock_far_sink 50.0
+set far_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [$driver getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
+    if {$distance <= $clock_far_sink} continue
+    set name clk_far_sink_$far_index
+    incr far_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+    set far_net [odb::dbNet_create $block $name]
+    $far_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $far_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 965 [format "%s/%s on %s, %.1f um from %s: buffered by %s" \
+      [$inst getName] [[$iterm getMTerm] getName] [$net getName] $distance [$driver getName] $name]
+  }
+}
+
 # ARRIVALS
 # A clock pin's arrival is taken midway between its early and late rising
 # arrivals at one corner, as the port budgets take it.

@@ -59,10 +59,14 @@ export SCAN_CHAINS = 64-70:clk 71:ctl_clk
 export SCAN_EXCLUDE = *sync*.meta* u_tap.*
 export SCAN_OUT_GATE = scan_en
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
-# Repair aims 20% inside Liberty's slew and capacitance limits: the first
-# routed top kept slew up to 417 ps against 320 on long nets, and one scan-out
-# gate 94.0 fF against 92.2, once extracted.
-export SLEW_MARGIN = 20
+# Repair aims inside Liberty's slew and capacitance limits: the first routed
+# top kept slew up to 417 ps against 320 on long nets, and one scan-out gate
+# 94.0 fF against 92.2, once extracted. At a 20% slew margin the second kept
+# 401.7 ps on the scan inputs that run from the south edge to the slices: the
+# extracted net scan_in[8] holds 50.7 fF where the placement estimate gives
+# 22 fF, most of it coupling between the parallel scan wires of one channel.
+# Slew is aimed 40% inside, so that 1.57 times the estimate stays within 320.
+export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 
 # CLOCK TREE
