@@ -800,7 +800,7 @@ Changes after the freeze:
   ``cdd_slice_ctrl``'s check of a staged word written with an update
   pending, before the reset reached the slice. Before this change the
   checks stood outside ``ifndef SYNTHESIS`` and synthesis kept logic for
-  them: the slice synthesizes to 34,530 cells against 34,669 before, so
+  them: the slice synthesizes to 34,527 cells against 34,669 before, so
   both levels were built again (third build).
 
 Continuous integration

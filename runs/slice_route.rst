@@ -90,3 +90,46 @@ to 10 ps.
 The hold figures now cover the BIST and scan paths, which the flow SDC
 times as well. Sign-off's second whole run on this slice is in
 ``signoff_slice.rst``.
+
+Third build
+-----------
+
+The slice was built again from synthesis (``make NUM_CORES=12
+views-slice``, started 2026-12-25 23:44 UTC, views written at 00:44), with
+the simulation checks of ``cdd_slice_ctrl``, ``cdd_out_buf`` and
+``cdd_stage_buf`` under ``ifndef SYNTHESIS`` and the M5 straps at 2.7 um
+pitch over the whole slice, with one more strap each pitch from just west
+of the residual memory to the east edge (the lane band is gone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+     - Time (12 threads)
+   * - synthesis
+     - 34,527 cells by sign-off's count (34,669 in the second build)
+     - 57 s
+   * - floorplan to detailed placement
+     - 6,933 um2, 61%
+     - 6 min
+   * - clock tree and repair
+     - 6,152 hold buffers
+     - 1 min 41 s
+   * - global route and repair
+     - 0 overflow (M2 43.9%, M3 54.1%, M4 18.5%, M5 16.2%, M6 0.5%); 565
+       hold buffers; clock slack +59.8 ps
+     - 3 min 31 s
+   * - detailed route
+     - 13,506 violations after iteration 0, then 2,096, 1,537, 73, 20, 11,
+       11, 0
+     - 46 min 42 s
+   * - ECO stage (report only)
+     - setup +63.0 ps at SS, hold +16.3 ps at SS and +3.5 ps at FF
+     - 25 s
+   * - fill, final report, GDS, views
+     - 43,277 cells, 7,658 um2, 67% of the core
+     - 4 min
+
+The denser M5 set cost no overflow and left setup 30 ps better than the
+second build's. Sign-off's run on this slice is in ``signoff_slice.rst``.

@@ -64,11 +64,12 @@ foreach name $::clock_tree_memory_pins {
 # and the other pins of that net read 122.6 ps of slew at TT against 60. A
 # register clock pin further than clock_far_sink um from the buffer that
 # drives it gets a buffer of its own, midway between the two, before the
-# branches are balanced.
+# branches are balanced. The H-tree's nets to the slices are dont_touch and
+# stay as they are.
 set clock_far_sink 50.0
 set far_index 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
   set driver {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
@@ -78,7 +79,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isSequential]} continue
+    if {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} continue
     lassign [$inst getLocation] x y
     set distance [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
     if {$distance <= $clock_far_sink} continue
