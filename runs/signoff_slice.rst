@@ -107,3 +107,53 @@ A third whole run on the same slice, after the pending rows and the
 recorded figures were brought up to date (``make NUM_CORES=4
 signoff-slice``, 17 min 9 s), gave SIGNOFF OPEN: 27 checks passed and only
 ir stays open, at the figures above.
+
+Third build: SIGNOFF PASS
+-------------------------
+
+The third build of the slice (``slice_route.rst``, M5 at 2.7 um pitch, the
+RTL checks under ``ifndef SYNTHESIS``) had two whole runs, each beside the
+top's build at 7 and 6 threads.
+
+The first (2026-12-26 00:45 UTC, inside ``make NUM_CORES=7 signoff``) gave
+SIGNOFF FAIL with 26 checks passed. ir failed only because nothing failed
+under its pending row any more, and record because the recorded figures
+were the second build's. The row was removed and the figures written with
+``scripts/record_signoff.py cdd_slice``.
+
+The second (01:04 UTC, inside the next ``make NUM_CORES=7 signoff``,
+about 11 minutes) gave:
+
+::
+
+    SIGNOFF PASS cdd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup +63.0 ps at SS (func, ``u_stage.taken_ptr[0]_reg`` to the
+       residual memory's write data), mbist +79.1 ps; hold +3.5 ps at FF in
+       every mode, +19.2 ps at SS
+   * - ir
+     - 0.295% VDD (2.07 mV at ``hold3052``, (0.35, 117.2) um), 0.330% VSS,
+       limit 0.4%
+   * - electrical
+     - worst slew 292.3 ps against 320 at SS, worst load 14.6 fF against 23.0
+   * - clocks
+     - clock-pin slew 40.2 ps at TT against 60; port skew 26.0 ps at SS
+       against 47.2
+   * - power
+     - 29.65 mW on the workload at TT
+   * - routing, drc, lvs
+     - 0 router violations, DRC deck 0 (36 of 130 windows), LVS pass
+   * - gatesim, coverage, mutants
+     - 24 of 24; 100% lines and branches; 96.7% and 85.0%
+   * - size
+     - 34,527 cells synthesized, cell area 5,928.8 um2
+
+The worst drop moved from the level-4 clock buffers in the east half
+(0.45% in the second build) to the west edge, where the slice's first M5
+strap and the M6 pins are furthest apart.

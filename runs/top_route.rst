@@ -154,3 +154,60 @@ routing stopped with ``DRT-1231`` on ``u_scaler.top_i[7]_reg/SE``, also with
 the nets of every cell within 2 um of a new one rerouted and with two free
 sites beside each new cell. Repair is off until the cause is found, and the
 -0.5 ps stays open.
+
+Third build
+-----------
+
+The top was built again on the third slice (``make NUM_CORES=7 signoff``,
+started 2026-12-26 01:04 UTC), with repair aiming 40% inside the slew limit
+(20% before) and a clock buffer of its own for any register clock pin more
+than 50 um from its driver. The first try stopped in the clock tree step
+with ``ODB-0372``: the far-sink pass took the slices' clock pins on the
+H-tree's dont_touch nets for registers. It now skips blocks and dont_touch
+nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold
+     - Other
+     - Time (7 threads)
+   * - synthesis to detailed placement
+     -
+     -
+     - repair found 368 slew misses at the 40% margin and inserted 192
+       buffers; 96,975 um2 with the slices, 79%
+     - 7 min
+   * - clock tree and repair
+     -
+     - 1,452 hold buffers
+     - far-sink buffers on ``tdo_reg`` (57.9 um) and
+       ``u_scaler.valid_2_reg`` (50.4 um); head at 449.1 ps against the
+       slices' registers at 444.8 ps, so no delay buffer
+     - 4 min 0 s
+   * - global route and repair
+     - -4.4 (TNS -7.8)
+     - 267 hold buffers
+     - 0 overflow (M2 24.8%, M4 25.8%, M6 13.6%, M7 0.3%); 365 slew
+       buffers in 346 nets
+     - 8 min 57 s
+   * - detailed route
+     -
+     -
+     - 9,312 violations after iteration 0, then 827, 385, 4, 2, 0
+     - 24 min 25 s
+   * - extracted (ECO stage)
+     - +19.4
+     - +22.2 ps at SS, +0.7 ps at FF
+     - no SLVT swap needed
+     - 1 min
+   * - final report
+     - +19.4
+     - +2.9 (flow's figure)
+     - 97,340 um2 with the slices, 79% of the core; 43,033 instances
+     - 3 min 25 s
+
+The reset synchronizer's first stage was not a far sink this time. Sign-off's
+run on this top is in ``signoff_top.rst``.

@@ -39,22 +39,54 @@ foreach head $heads {
 }
 
 # MEMORY CLOCK PINS
-# Each memory clock pin held back before the tree joins the register leaf
-# whose buffer is nearest to it.
+# The memory clock pins held back before the tree get a buffer of their own
+# beside each memory, fed from the net that feeds the register leaf buffer
+# nearest to them, so that they arrive with that leaf's registers without
+# loading it. On the third routed top the estimate memory's two clock pins
+# hung on a leaf of 14 registers spread over 38 um: those registers read
+# 78.0 ps of clock slew at TT against 60, and the read clock arrived last of
+# every sink at SS.
+set memory_pins [dict create]
 foreach name $::clock_tree_memory_pins {
   set pin [$block findITerm $name]
-  lassign [$pin getAvgXY] found pin_x pin_y
+  dict lappend memory_pins [[$pin getInst] getName] $pin
+}
+set memory_index 0
+dict for {memory pins} $memory_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr sum_x $pin_x
+    incr sum_y $pin_y
+  }
+  set pin_x [expr {$sum_x / [llength $pins]}]
+  set pin_y [expr {$sum_y / [llength $pins]}]
   set nearest {}
   foreach leaf $leaves {
     lassign [[lindex $leaf 1] getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-      set nearest [list $distance [lindex $leaf 0]]
+      set nearest [list $distance [lindex $leaf 1]]
     }
   }
-  $pin connect [lindex $nearest 1]
-  utl::info FLW 960 [format "%s on %s, %.1f um from its leaf buffer" $name \
-    [[lindex $nearest 1] getName] [expr {double([lindex $nearest 0]) / $dbu}]]
+  set leaf_buffer [lindex $nearest 1]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set name clk_memory_$memory_index
+  incr memory_index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [[$leaf_buffer getMaster] getName]] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 960 [format "%s: %d clock pins on %s, fed from %s beside leaf buffer %s (%.1f um away)" \
+    $memory [llength $pins] $name [$feed getName] [$leaf_buffer getName] \
+    [expr {double([lindex $nearest 0]) / $dbu}]]
 }
 
 # FAR SINKS

@@ -62,11 +62,13 @@ export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # Repair aims inside Liberty's slew and capacitance limits: the first routed
 # top kept slew up to 417 ps against 320 on long nets, and one scan-out gate
 # 94.0 fF against 92.2, once extracted. At a 20% slew margin the second kept
-# 401.7 ps on the scan inputs that run from the south edge to the slices: the
-# extracted net scan_in[8] holds 50.7 fF where the placement estimate gives
-# 22 fF, most of it coupling between the parallel scan wires of one channel.
-# Slew is aimed 40% inside, so that 1.57 times the estimate stays within 320.
-export SLEW_MARGIN = 40
+# 401.7 ps on the scan inputs that run from the south edge to the slices, and
+# at 40% the third kept 330.2 ps on five such nets. Their long runs lie on M5
+# in the channels between slices, among parallel wires: scan_in[39] holds
+# 43.6 fF over about 125 um once extracted (0.35 fF/um), where the estimate
+# takes 0.17 fF/um. Slew is aimed 50% inside, so that 1.7 times the
+# estimate stays within 320 ps.
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 20
 
 # CLOCK TREE

@@ -32,20 +32,20 @@ Each figure names the run that made it; run records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sweep throughput | 384 cycles a symbol | 384 (768 at `LANES = 1`) | sign-off bench, workload run; `make lanes1` |
-| Setup and hold, slice | >= 0 in every mode and corner | setup +32.6 ps (SS); hold +5.7 ps (FF), +19.9 ps (SS) in every mode | `runs/signoff_slice.rst` |
+| Setup and hold, slice | >= 0 in every mode and corner | setup +63.0 ps (SS); hold +3.5 ps (FF), +19.2 ps (SS) in every mode (third build) | `runs/signoff_slice.rst` |
 | Setup and hold, top | >= 0 in every mode and corner | setup +7.7 ps (SS); hold +2.0 ps (FF) in every mode | `runs/signoff_top.rst` |
 | Routing, slice | no violation | 0 router violations, DRC deck 0 | `runs/signoff_slice.rst` |
 | Routing, top | no violation | 0 router violations, DRC deck 0 | `runs/signoff_top.rst` |
 | Electrical, top | Liberty's slew and load | slew over 320 ps at 23 pins (401.7 ps worst), miss | `runs/signoff_top.rst` |
 | Clock-pin slew, top | 60 ps at TT | 122.6 ps at the reset synchronizer, 6 pins, miss | `runs/signoff_top.rst` |
-| Slice cells | 24,000 planned, 72,000 ceiling | 34,669 at synthesis, 41,921 routed | `runs/slice_route.rst` |
+| Slice cells | 24,000 planned, 72,000 ceiling | 34,527 at synthesis, 43,277 routed (third build) | `runs/slice_route.rst` |
 | Top cells | 12,000 planned, 36,000 ceiling | 26,063 at synthesis, 31,348 routed | `runs/signoff_top.rst` |
 | Slice utilization | 53% placed | 53.5% of the free core at global placement, 67% routed | `scripts/check_targets.py` in CI (commit `9a47865`), `runs/slice_route.rst` |
 | Workload power | 250 to 300 mW planned | 262.4 mW (slice 29.8 mW) | `runs/signoff_top.rst` |
 | Channels between slices | at most 12 um | 8.64 um | `flow/cdd_top/die.tcl` |
 | SLVT share | at most 32% a level | slice 13.9%, top 11.4% | `make slvt` |
 | Clock insertion and skew | at most 595 ps, 100 ps | at most 535 ps at SS; skew 131.0 ps at SS (miss), 88.8 ps at FF | `make clock-insertion`, `runs/signoff_top.rst` |
-| Static IR drop, slice | 0.4% at the workload (0.5% at 1.25 times) | 0.45% VDD, 0.46% VSS at 29.8 mW (miss); own map in `runs/ir_maps.rst` | `runs/signoff_slice.rst`, `make ir-maps` |
+| Static IR drop, slice | 0.4% at the workload (0.5% at 1.25 times) | 0.30% VDD, 0.33% VSS at 29.7 mW (third build); own map in `runs/ir_maps.rst` | `runs/signoff_slice.rst`, `make ir-maps` |
 | Static IR drop, top | 2.0% at the workload (2.5% at 1.25 times) | 1.45% at 262.4 mW; own map in `runs/ir_maps.rst` | `runs/signoff_top.rst`, `make ir-maps` |
 | Memory BIST | all 26 macros pass | pass on both final netlists | `make mbist-netlist`, `runs/signoff_top.rst` |
 | Coverage | 90% lines and branches | slice 100% and 100%; top 99.8% and 99.7% | `runs/signoff_slice.rst`, `runs/signoff_top.rst` |
