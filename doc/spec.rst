@@ -749,8 +749,18 @@ script and fixed, and routed with the default rule. The net that feeds the
 root also feeds a head buffer at the centroid of all top registers, and the
 tree builder builds one tree below it. The head then gets delay buffers
 until the registers' mean arrival equals the slice pins' arrival plus the
-slice's internal insertion from its Liberty. The spine memories hang on the
-register leaves.
+slice's internal insertion from its Liberty. Each spine memory gets a
+buffer of its own beside it (the leaf's cell), fed from the net that feeds
+the register leaf buffer nearest to it, so that it arrives with that leaf
+without loading it. A register clock pin more than 50 um from the buffer
+that drives it also gets a buffer of its own, midway between the two; the
+tree builder had hung the reset synchronizer's first stage on a level-5
+buffer 142 um away in the second build.
+
+Repair at the top aims 50% inside Liberty's slew limit (the slice keeps the
+flow's default of none). Its long runs from the south edge to the spine lie on M5 in the
+channels between slices, among parallel wires, and extract at about twice
+the estimate's capacitance (``runs/top_route.rst``).
 
 The ECO stage extracts the routed database in a session of its own and
 reads that SPEF for each corner in the next session, since extraction drops

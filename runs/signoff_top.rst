@@ -185,3 +185,59 @@ Own checks on the second build
    * - ``make ir-maps``
      - slice 2.26% VDD and 2.29% VSS against 0.5% (miss), top 1.40% and
        1.27% against 2.5% (``ir_maps.rst``)
+
+Third build, first whole run
+----------------------------
+
+The top of the third build (``top_route.rst``) was signed off inside ``make
+NUM_CORES=7 signoff`` (signoff-top started 2026-12-26 02:00 UTC, 35 min
+beside the own checks), after the slice's SIGNOFF PASS:
+
+::
+
+    SIGNOFF FAIL cdd_top (not signed off): 26 passed; failed: gatesim, levels; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - gatesim
+     - 24 of 24 runs pass; fails only because its pending row matched
+       nothing
+     - the slice RTL's checks now wait for a first reset
+   * - levels
+     - the slice says PASS; fails only because its pending row matched
+       nothing
+     -
+   * - electrical
+     - open, 5 pins over at SS in every mode
+     - ``output892/A`` 330.2 ps and ``input428/A`` 326.4 ps against 320:
+       port buffers at one end of 125 um runs on M5 in the channels between
+       slices (``scan_in[39]`` extracted at 43.6 fF)
+   * - clocks
+     - open, 6 of 4,108 pins over at TT
+     - 78.0 ps against 60 at ``u_rsd_out.in_data[104]_reg/CLK``, on the
+       leaf that also clocks the estimate memory's two clock pins, its 14
+       registers spread over 38 um
+   * - slack
+     - pass
+     - setup +19.4 ps (SS, ``c_i[11]_reg`` to ``u_scaler.low_i[40]_reg``);
+       hold +4.3 ps at FF and +22.2 ps at SS in every mode
+   * - ir
+     - pass
+     - 1.45% VDD, 1.41% VSS at ``u_est_mem`` against 2.0%, 260.9 mW
+   * - routing, drc, lvs
+     - pass
+     - 0 router violations, 0 opens of 32,847 nets, DRC deck 0
+   * - the rest
+     - pass
+     - 31,652 cells placed (24,355 logic), 79.2%; coverage 99.8% and
+       99.7%; mutants 90% and 85%
+
+The reset synchronizer's clock pin (122.6 ps in the second build) is no
+longer over: the far-sink pass found no register over 50 um from its buffer
+but ``tdo_reg`` and ``u_scaler.valid_2_reg``. The pending rows for gatesim
+and levels were removed. The fourth top (memory clock pins on a buffer of
+their own, slew margin 50%) answers the two open items.
