@@ -254,3 +254,36 @@ grid. Built through global routing, that grid had no overflow and clock
 slack +18.0 ps (+39.6 ps on the committed grid), and its detailed route
 was converging (54 violations after the third iteration) when it was
 stopped for time. It is not in the flow yet.
+
+Third build
+-----------
+
+``make ir-maps`` on the final databases of the third build (slice with M5
+at 2.7 um pitch), inside ``make NUM_CORES=7 signoff`` on 2026-12-26, each
+level scaled to its sign-off workload power and counted at 1.25 times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Counted (mW)
+     - VDD
+     - VSS
+     - Limit
+   * - slice
+     - 37.1 (29.66 mW, memories raised by 2.0 mW)
+     - 1.41% at (40.0, 67.5) um
+     - 1.34% at (41.7, 67.2) um
+     - 0.5%, miss
+   * - top
+     - 326.2
+     - 1.40% at (390.8, 148.5) um
+     - 1.27%
+     - 2.5%, pass
+
+Sign-off's own analysis of the same slice reads 0.30% and 0.33% at the
+workload (0.37% and 0.41% at 1.25 times). The own map's slice figure fell
+from 2.26% to 1.41% with the denser M5, but stays about 3.5 times
+sign-off's, for the reasons above: RTL activity spread through the logic
+puts more current in the lanes, and the feeds are point crossings of one
+slice's M7 phase. The pictures in ``doc/images`` are from this run.

@@ -241,3 +241,37 @@ longer over: the far-sink pass found no register over 50 um from its buffer
 but ``tdo_reg`` and ``u_scaler.valid_2_reg``. The pending rows for gatesim
 and levels were removed. The fourth top (memory clock pins on a buffer of
 their own, slew margin 50%) answers the two open items.
+
+Own checks on the third build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run inside the same ``make NUM_CORES=7 signoff`` on the third build's final
+netlists and SPEFs (2026-12-26, 02:00 to 02:50 UTC). The run was stopped
+during the hand-off step, which had begun to rebuild the top because the
+fourth top's flow changes had been committed meanwhile; the hand-off views
+of the third build were not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - pass in every mode: setup +12.0 ps (func and mbist at SS), hold
+       +3.1 ps (func and shift at FF), +22.2 ps at SS
+   * - ``make clock-insertion``
+     - fail at SS: insertion 419.3 to 505.0 ps late (limit 595), skew
+       128.6 ps against 100 (latest ``u_est_mem.u_macro/rclk``, earliest
+       ``u_chn_in.u_skid.skid_data[70]_reg``); pass at FF, 94.8 ps
+   * - ``make xcheck-final``
+     - pass, 20 probes known after reset, both reset orders
+   * - ``make mbist-netlist``
+     - pass, 26 macros, done 3,256 clk cycles after start; the probe with
+       every macro faulted reads all 26 failing
+   * - ``make slvt``
+     - pass, slice 14.48%, top 10.44%
+   * - ``make scan-shift``
+     - pass, the slice's 8 chains and the top's 72
+   * - ``make ir-maps``
+     - slice 1.41% VDD at (40.0, 67.5) um and 1.34% VSS against 0.5%
+       (miss), top 1.40% and 1.27% against 2.5% (``ir_maps.rst``)
