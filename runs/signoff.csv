@@ -13,16 +13,16 @@ cdd_slice,synth_cells,34527
 cdd_slice,timed_endpoints,39625
 cdd_slice,wire_length_um,205995.849
 cdd_top,bench_sweep_cycles,384.0
-cdd_top,cell_area_um2,4313.72628
+cdd_top,cell_area_um2,4507.97562
 cdd_top,core_area_um2,122851.77984
 cdd_top,die_area_um2,123075.96192
 cdd_top,excepted_endpoints,290
 cdd_top,exceptions,34
-cdd_top,hold_slack_ns,0.002019
+cdd_top,hold_slack_ns,0.00539
 cdd_top,max_delays_ns,0.943
 cdd_top,period_ns,0.943
-cdd_top,power_mw,262.3801788955068
-cdd_top,setup_slack_ns,0.007706
+cdd_top,power_mw,261.1993524948731
+cdd_top,setup_slack_ns,0.005277
 cdd_top,synth_cells,26063
 cdd_top,timed_endpoints,29860
-cdd_top,wire_length_um,402905.599
+cdd_top,wire_length_um,405018.545
