@@ -287,3 +287,8 @@ from 2.26% to 1.41% with the denser M5, but stays about 3.5 times
 sign-off's, for the reasons above: RTL activity spread through the logic
 puts more current in the lanes, and the feeds are point crossings of one
 slice's M7 phase. The pictures in ``doc/images`` are from this run.
+
+The fourth top's run of ``make ir-maps`` (same slice) read the slice as
+above and the top at 1.41% VDD at (390.8, 148.5) um and 1.44% VSS at
+(385.1, 163.4) um against 2.5%. The top's pictures in ``doc/images`` are
+from that run.

@@ -29,3 +29,5 @@ top_cts_single_tree_trial,2026-12-25,cdd_top,clock tree,10.0,,5.4,,,,,,top_clock
 top_cts_memory_pin_on_dummy_net,2026-12-25,cdd_top,clock tree,-7.3,,,,,,,,top_route.rst
 top_route2,2026-12-25,cdd_top,final,7.7,0,-0.5,0,0,97256,79,,top_route.rst
 slice_route3,2026-12-26,cdd_slice,final,63.0,0,3.5,0,0,7658,67,43277,slice_route.rst
+top_route3,2026-12-26,cdd_top,final,19.4,0,0.7,0,0,97340,79,31652,top_route.rst
+top_route4,2026-12-26,cdd_top,final,5.3,0,5.4,0,0,97450,79,,top_route.rst

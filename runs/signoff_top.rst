@@ -275,3 +275,92 @@ of the third build were not written.
    * - ``make ir-maps``
      - slice 1.41% VDD at (40.0, 67.5) um and 1.34% VSS against 0.5%
        (miss), top 1.40% and 1.27% against 2.5% (``ir_maps.rst``)
+
+Fourth top, whole runs
+----------------------
+
+The fourth top (``top_route.rst``) on the third slice was signed off by
+``make NUM_CORES=6 signoff`` in the clone where it was built (started
+2026-12-26 03:07 UTC). The slice's run there gave SIGNOFF PASS again (27
+passed; lock is not applicable outside the development checkout, where the
+locked limits are not beside it). The top's run (about 35 minutes beside the
+own checks) gave:
+
+::
+
+    SIGNOFF FAIL cdd_top (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The one failing item was the record: cell area 4,508 um2 against the 4,313.7
+recorded for the second top (tolerance 86.3). Every other check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup +5.3 ps at SS in func and mbist (``u_scaler.mantissa_q_n[4]_reg``
+       to ``u_scaler.low_q[40]_reg``); hold +5.4 ps at FF
+       (``u_rsd_out.u_fifo.entries[185]_reg`` to ``entries[190]_reg/SI``),
+       +16.8 ps at SS, in every mode
+   * - electrical
+     - worst slew 251.1 ps at SS against 320 (``input449/A``)
+   * - clocks
+     - clock-pin slew 26.5 ps at TT against 60; port skew within limits
+   * - ir
+     - 1.45% VDD, 1.41% VSS at ``u_est_mem`` against 2.0%
+   * - power
+     - 261.2 mW on the workload at TT
+   * - routing, drc, lvs
+     - 0 router violations, 0 opens, DRC deck 0 (252 of 1,260 windows), LVS
+       pass
+   * - gatesim, bench, coverage, mutants
+     - 24 of 24; every test; 99.8% and 99.7%; 90% and 85%
+   * - size
+     - 26,063 cells synthesized, 24,355 logic cells, 32,346 placed, 79.3%
+   * - levels
+     - the slice's run says PASS
+
+The fourth top's figures were written to ``runs/signoff.csv`` with
+``scripts/record_signoff.py``, its build copied into the development
+checkout, and ``signoff run signoff/cdd_top.toml -j 8`` run whole there
+(2026-12-26 04:05 UTC).
+
+Own checks on the fourth top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run inside the same ``make NUM_CORES=6 signoff`` on the final netlists and
+SPEFs of the third slice and the fourth top. The whole target took 1 h 14 min
+36 s (03:07 to 04:22 UTC) and failed, as it should, on the misses below and
+on the record item above; its hand-off views were written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make flat-timing``
+     - fail: setup -5.2 ps (TNS -49.3 ps) at SS in func and mbist, from
+       ``rsd_out_ready`` to ``rsd_out_data[9]_reg``, whose input budget
+       counts from the mean clock arrival of all 55,104 sinks (477.4 ps;
+       the top alone counts from 414.7 ps); hold -3.8 ps (TNS -6.9 ps) at
+       FF in func, shift and mbist, from ``chn_data[51]_reg`` (clock at
+       239.9 ps) into ``g_slice[1].u_slice/bank_wdata[51]_reg`` (343.4 ps).
+       Shift at SS passes. The third top passed with +12.0 ps and +3.1 ps.
+   * - ``make clock-insertion``
+     - fail: insertion at most 513.5 ps at SS (limit 595); skew 133.2 ps at
+       SS from ``u_seq.queue_rb[12]_reg`` (370.8 ps early) to
+       ``g_slice[1].u_slice/stg_data_q[2]_reg`` (513.5 ps late), and
+       106.0 ps at FF. The estimate memory is no longer the latest sink.
+   * - ``make xcheck-final``
+     - pass
+   * - ``make mbist-netlist``
+     - pass, 26 macros, done 3,256 clk cycles after start; the probe with
+       every macro faulted reads all 26 failing
+   * - ``make slvt``
+     - pass, slice 14.48%, top 10.50%
+   * - ``make scan-shift``
+     - pass, the slice's 8 chains and the top's 72
+   * - ``make ir-maps``
+     - slice 1.41% VDD and 1.34% VSS against 0.5% (miss, as in the third
+       build), top 1.41% VDD and 1.44% VSS against 2.5%

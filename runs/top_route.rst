@@ -211,3 +211,67 @@ nets.
 
 The reset synchronizer's first stage was not a far sink this time. Sign-off's
 run on this top is in ``signoff_top.rst``.
+
+Fourth build of the top
+-----------------------
+
+Sign-off's first run on the third top left two open items (``signoff_top.rst``):
+clock-pin slew of 78.0 ps at TT on the leaf that also clocked the estimate
+memory, and slew up to 330.2 ps at five port buffers at the ends of 125 um
+runs on M5 in the channels between slices. The top was built again on the
+same slice, in a clone of commit ``5dcd4f2`` with its own build folder and a
+copy of the slice's build (``make NUM_CORES=6 final-top``, 2026-12-26 02:12
+to 03:03 UTC), with each spine memory on a clock buffer of its own and repair
+aiming 50% inside the slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Hold
+     - Other
+     - Time (6 threads)
+   * - synthesis to detailed placement
+     -
+     -
+     - repair found 766 slew misses at the 50% margin and inserted 734
+       buffers; 97,062 um2 with the slices, 79%
+     - 6 min
+   * - clock tree and repair
+     -
+     - 1,427 hold buffers
+     - ``clk_memory_0`` for ``u_norm_mem`` and ``clk_memory_1`` for both
+       clock pins of ``u_est_mem``; far-sink buffer on ``tdo_reg`` (57.4
+       um); head at 455.5 ps against the slices' registers at 444.8 ps, no
+       delay buffer
+     - 3 min 49 s
+   * - global route and repair
+     - -13.5 (one endpoint)
+     - 170 hold buffers
+     - 0 overflow (M2 25.1%, M4 25.6%, M6 13.5%, M7 0.1%); 579 slew buffers
+       in 603 nets
+     - 9 min 9 s
+   * - detailed route
+     -
+     -
+     - 9,404 violations after iteration 0, then 816, 389, 11, 1, 1, 0
+     - 25 min 51 s
+   * - extracted (ECO stage)
+     - +5.3
+     - +16.8 ps at SS, +5.4 ps at FF
+     - no SLVT swap needed
+     - 1 min
+   * - final report
+     - +5.3
+     - +4.4 (flow's figure)
+     - 97,450 um2 with the slices, 79% of the core; 43,727 instances
+     - 3 min 32 s
+
+A sign-off run of only electrical and clocks on this top (``signoff run
+--only electrical,clocks``, 4 min at 8 threads) passed both: worst slew
+251.1 ps at SS against 320 (``input449/A``), clock-pin slew 26.5 ps at TT
+against 60 (``u_scaler.valid_2_reg/CLK``), port skew 30.5 ps at SS against
+47.2. Their pending rows were removed before the whole run. The fourth top
+gave up 14.1 ps of setup against the third (+19.4 ps) for the extra slew
+buffers.

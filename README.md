@@ -10,20 +10,25 @@ SystemVerilog RTL to GDS, as eight copies of one hardened antenna slice
 
 ![Top routed with the eight slices, M4 to M7](doc/images/top_routed.png)
 
-The design is not signed off. Both levels are built to GDS by `make`. The
-slice is routed clean and its whole sign-off run is OPEN on one item, its IR
-drop (0.45% against 0.4%). The top, routed on the slice's views, meets
-setup (+7.7 ps) and hold (+2.0 ps) in every mode and corner, in sign-off and
-in flat timing, with no router or DRC marker. Its run still fails on the
-clock-pin slew of the reset synchronizer, on slew at 23 long-wire buffer
-inputs and on gate-level simulation, where three of the slice RTL's checks
-fire before reset. Every open item, with its figure, is in
-`signoff/pending`, and the runs that made the figures are in `runs/`.
+The slice is signed off: its whole sign-off run on the third build says
+SIGNOFF PASS (setup +63.0 ps, hold +3.5 ps, IR drop 0.30% against 0.4%).
+The top, built a fourth time on that slice, meets every sign-off check of
+its own in every mode and corner (setup +5.3 ps, hold +5.4 ps, slew and
+clock-pin slew within Liberty's and the SDC's limits, 0 router and DRC
+markers, gate-level simulation 24 of 24); its last whole run is in
+`runs/signoff_top.rst`. Three of the project's own checks still miss on
+the final netlists: flat timing across both levels (setup -5.2 ps at SS on
+one input budget, hold -3.8 ps at FF into a slice), whole-chip clock skew
+(133.2 ps against 100) and the slice's own IR map at 1.25 times (1.41%
+against 0.5%). Every open item, with its figure, is in `signoff/pending`,
+and the runs that made the figures are in `runs/`.
 
 RTL freeze: the RTL is frozen at commit `c112bf2`, its last change, after
 the first pass of both levels to GDS. A later RTL change needs a reason
-from a report, a review or a failing test. One change since, with its
-reason, is listed under "RTL freeze" in doc/spec.rst.
+from a report, a review or a failing test. Two changes since, each with
+its reason, are listed under "RTL freeze" in doc/spec.rst; both move
+simulation checks behind a first reset, and the second made both levels
+be built again.
 
 ## Targets and results
 
@@ -33,27 +38,27 @@ Each figure names the run that made it; run records are in `runs/`.
 |---|---|---|---|
 | Sweep throughput | 384 cycles a symbol | 384 (768 at `LANES = 1`) | sign-off bench, workload run; `make lanes1` |
 | Setup and hold, slice | >= 0 in every mode and corner | setup +63.0 ps (SS); hold +3.5 ps (FF), +19.2 ps (SS) in every mode (third build) | `runs/signoff_slice.rst` |
-| Setup and hold, top | >= 0 in every mode and corner | setup +7.7 ps (SS); hold +2.0 ps (FF) in every mode | `runs/signoff_top.rst` |
+| Setup and hold, top | >= 0 in every mode and corner | setup +5.3 ps (SS); hold +5.4 ps (FF), +16.8 ps (SS) in every mode (fourth top) | `runs/signoff_top.rst` |
 | Routing, slice | no violation | 0 router violations, DRC deck 0 | `runs/signoff_slice.rst` |
-| Routing, top | no violation | 0 router violations, DRC deck 0 | `runs/signoff_top.rst` |
-| Electrical, top | Liberty's slew and load | slew over 320 ps at 23 pins (401.7 ps worst), miss | `runs/signoff_top.rst` |
-| Clock-pin slew, top | 60 ps at TT | 122.6 ps at the reset synchronizer, 6 pins, miss | `runs/signoff_top.rst` |
+| Routing, top | no violation | 0 router violations, DRC deck 0 (fourth top) | `runs/signoff_top.rst` |
+| Electrical, top | Liberty's slew and load | pass: worst slew 251.1 ps at SS against 320 (fourth top; 330.2 ps in the third) | `runs/signoff_top.rst`, `runs/top_route.rst` |
+| Clock-pin slew, top | 60 ps at TT | pass: 26.5 ps (fourth top; 78.0 ps in the third, 122.6 ps in the second) | `runs/signoff_top.rst`, `runs/top_route.rst` |
 | Slice cells | 24,000 planned, 72,000 ceiling | 34,527 at synthesis, 43,277 routed (third build) | `runs/slice_route.rst` |
-| Top cells | 12,000 planned, 36,000 ceiling | 26,063 at synthesis, 31,348 routed | `runs/signoff_top.rst` |
+| Top cells | 12,000 planned, 36,000 ceiling | 26,063 at synthesis; 24,355 logic cells (buffers and ties aside) and 32,346 placed in the fourth top | `runs/signoff_top.rst` |
 | Slice utilization | 53% placed | 53.5% of the free core at global placement, 67% routed | `scripts/check_targets.py` in CI (commit `9a47865`), `runs/slice_route.rst` |
-| Workload power | 250 to 300 mW planned | 262.4 mW (slice 29.8 mW) | `runs/signoff_top.rst` |
+| Workload power | 250 to 300 mW planned | 261.2 mW (slice 29.7 mW) | `runs/signoff_top.rst` |
 | Channels between slices | at most 12 um | 8.64 um | `flow/cdd_top/die.tcl` |
-| SLVT share | at most 32% a level | slice 13.9%, top 11.4% | `make slvt` |
-| Clock insertion and skew | at most 595 ps, 100 ps | at most 535 ps at SS; skew 131.0 ps at SS (miss), 88.8 ps at FF | `make clock-insertion`, `runs/signoff_top.rst` |
+| SLVT share | at most 32% a level | slice 14.5%, top 10.5% | `make slvt`, `runs/signoff_top.rst` |
+| Clock insertion and skew | at most 595 ps, 100 ps | at most 513.5 ps at SS; skew 133.2 ps at SS and 106.0 ps at FF (miss) | `make clock-insertion`, `runs/signoff_top.rst`, `runs/top_clock_skew.rst` |
 | Static IR drop, slice | 0.4% at the workload (0.5% at 1.25 times) | 0.30% VDD, 0.33% VSS at 29.7 mW (third build); own map in `runs/ir_maps.rst` | `runs/signoff_slice.rst`, `make ir-maps` |
-| Static IR drop, top | 2.0% at the workload (2.5% at 1.25 times) | 1.45% at 262.4 mW; own map in `runs/ir_maps.rst` | `runs/signoff_top.rst`, `make ir-maps` |
+| Static IR drop, top | 2.0% at the workload (2.5% at 1.25 times) | 1.45% VDD, 1.41% VSS at 261.2 mW (fourth top); own map in `runs/ir_maps.rst` | `runs/signoff_top.rst`, `make ir-maps` |
 | Memory BIST | all 26 macros pass | pass on both final netlists | `make mbist-netlist`, `runs/signoff_top.rst` |
 | Coverage | 90% lines and branches | slice 100% and 100%; top 99.8% and 99.7% | `runs/signoff_slice.rst`, `runs/signoff_top.rst` |
 | Mutants | 26 of 30, 14 of 20 | slice 29 and 17; top 27 and 17 | `runs/signoff_slice.rst`, `runs/signoff_top.rst` |
 | Four-state reset | no unknown control output | 20 probes known on the RTL and on both final netlists | `make xcheck`, `make xcheck-final` |
-| Scan shift | every chain flushes | pass: the slice's 8 chains and the top's 72 on the final netlists of the second build | `make scan-shift`, `runs/signoff_top.rst` |
-| Gate-level simulation, top | every sign-off run passes | 0 of 24, slice RTL checks fire before reset (miss) | `runs/signoff_top.rst` |
-| Flat timing | no miss across both levels | pass: setup +7.7 ps (SS), hold +2.0 ps (FF), every mode | `make flat-timing`, `runs/signoff_top.rst` |
+| Scan shift | every chain flushes | pass: the slice's 8 chains and the top's 72 on the final netlists of the fourth top | `make scan-shift`, `runs/signoff_top.rst` |
+| Gate-level simulation, top | every sign-off run passes | 24 of 24 (third and fourth tops) | `runs/signoff_top.rst` |
+| Flat timing | no miss across both levels | miss: setup -5.2 ps (SS, one input budget), hold -3.8 ps (FF, top to slice 1); the third top passed (+12.0 ps, +3.1 ps) | `make flat-timing`, `runs/signoff_top.rst` |
 
 ![Routed slice, M4 to M6](doc/images/slice_routed.png)
 
@@ -92,8 +97,8 @@ calls it): the sign-off lock, design, bench, coverage and mutant checks on
 both levels, the early constraint checks, the slice through global
 placement and its clock-tree abstract, the floorplan and scan target
 check, the tests of the project's own checks, the four-state reset check
-and the SLVT share. A fresh clone took 25 minutes at 6 threads (commit
-`08240f0`). Build outputs go under
+and the SLVT share. A fresh clone took 24 minutes at 6 threads (commit
+`14b3f4b`). Build outputs go under
 `build/`, which may be a link to a scratch disk.
 
 ## Sign-off
