@@ -216,11 +216,13 @@ read of every sweep is checked at two lanes.
 
 A netlist starts from random register values, and its reset synchronizer
 releases ``rst`` only a few clk edges after the pin. The delay line's checks
-therefore wait for a first reset (``ifndef SYNTHESIS``). The other three
-modules' checks do not yet, and they fail every gate-level run of the top
-from random starts. The same guard there changes the slice's synthesized
-netlist (34,527 cells against 34,669), so it waits for the next build of
-both levels.
+therefore wait for a first reset (``ifndef SYNTHESIS``), and so do those of
+``cdd_slice_ctrl``, ``cdd_out_buf`` and ``cdd_stage_buf`` since the third
+build. Before that the latter failed every gate-level run of the top from
+random starts; with the guard the top's gate-level simulation passes 24 of
+24 on the third and fourth tops (``runs/signoff_top.rst``). The guard took
+the checks out of synthesis, which had kept logic for them: the slice
+synthesizes to 34,527 cells against 34,669.
 
 One-lane workload
 -----------------

@@ -113,15 +113,17 @@ MBIST on the final netlists) and writes the hand-off views (`make handoff`:
 GDS, LEF, Liberty a corner, netlist, SPEF and SDC of both levels in
 `build/handoff`). It fails where any part fails. The slice's sign-off
 run goes beside the top's build, and the top's beside the own checks. Run
-it as `make NUM_CORES=7 signoff` on a 15-core machine. It has not yet run in
-one piece from a clean checkout. The stages that make it took, at 8
-threads: about 72 minutes for the slice from synthesis to its views (55 in
-detailed routing), about 55 for the top from synthesis through its ECO stage
-and final report (21 in detailed routing), 17 minutes for the slice's
-sign-off run at 4 threads beside that, 31 for the top's, and about 50 for
-the own checks beside it (the top's scan shift is the longest), then about
-20 for the IR maps and the hand-off views. A whole run therefore takes
-about three and a half hours.
+it as `make NUM_CORES=7 signoff` on a 15-core machine. It has not yet run
+from a clean checkout. On 2026-12-26 `make NUM_CORES=6 signoff` ran in one
+piece on a checkout where the slice and the top were already built to
+their final databases: 1 h 14 min 36 s, for the slice's sign-off run
+(11 min) beside the top's up-to-date build, the top's sign-off run (35 min)
+beside the own checks, then the IR maps and the hand-off views
+(`runs/signoff_top.rst`). The builds before it took 60 minutes for the
+slice from synthesis to its views at 12 threads (47 in detailed routing)
+and 51 for the top from synthesis to its final report at 6 threads (26 in
+detailed routing). A whole run from a clean checkout therefore takes about
+three hours.
 
 The SDCs set no `set_max_transition -clock_path`, so there is no
 clock-path slew limit of the project's own to measure.
