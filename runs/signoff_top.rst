@@ -364,3 +364,18 @@ on the record item above; its hand-off views were written.
    * - ``make ir-maps``
      - slice 1.41% VDD and 1.34% VSS against 0.5% (miss, as in the third
        build), top 1.41% VDD and 1.44% VSS against 2.5%
+
+Fourth top, last whole run: SIGNOFF PASS
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cdd_top.toml -j 8`` in the development checkout, on
+the fourth top's build copied there and the third slice, after the figures
+were recorded (2026-12-26 04:05 UTC, 31 min 60 s, DRC 32 min of it beside
+the rest):
+
+::
+
+    SIGNOFF PASS cdd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Lock, levels (the slice's run says PASS) and record (16 of 16) pass here as
+well, and every figure equals the first whole run's above.

@@ -10,17 +10,18 @@ SystemVerilog RTL to GDS, as eight copies of one hardened antenna slice
 
 ![Top routed with the eight slices, M4 to M7](doc/images/top_routed.png)
 
-The slice is signed off: its whole sign-off run on the third build says
-SIGNOFF PASS (setup +63.0 ps, hold +3.5 ps, IR drop 0.30% against 0.4%).
-The top, built a fourth time on that slice, meets every sign-off check of
-its own in every mode and corner (setup +5.3 ps, hold +5.4 ps, slew and
-clock-pin slew within Liberty's and the SDC's limits, 0 router and DRC
-markers, gate-level simulation 24 of 24); its last whole run is in
-`runs/signoff_top.rst`. Three of the project's own checks still miss on
-the final netlists: flat timing across both levels (setup -5.2 ps at SS on
-one input budget, hold -3.8 ps at FF into a slice), whole-chip clock skew
-(133.2 ps against 100) and the slice's own IR map at 1.25 times (1.41%
-against 0.5%). Every open item, with its figure, is in `signoff/pending`,
+Both levels pass the sign-off command. The slice's whole run on its third
+build says SIGNOFF PASS (setup +63.0 ps, hold +3.5 ps, IR drop 0.30% against
+0.4%), and so does the top's, built a fourth time on that slice (setup
++5.3 ps, hold +5.4 ps in every mode and corner, slew and clock-pin slew
+within their limits, 0 router and DRC markers, IR drop 1.45% against 2.0%,
+gate-level simulation 24 of 24); the runs are in `runs/signoff_slice.rst`
+and `runs/signoff_top.rst`. The design is not yet signed off as a whole:
+three of the project's own checks still miss on the final netlists. Flat
+timing across both levels misses by 5.2 ps of setup at SS on one input
+budget and 3.8 ps of hold at FF into a slice. Whole-chip clock skew is
+133.2 ps against 100. The slice's own IR map at 1.25 times reads 1.41%
+against 0.5%. Every open item, with its figure, is in `signoff/pending`,
 and the runs that made the figures are in `runs/`.
 
 RTL freeze: the RTL is frozen at commit `c112bf2`, its last change, after
