@@ -99,7 +99,7 @@ both levels, the early constraint checks, the slice through global
 placement and its clock-tree abstract, the floorplan and scan target
 check, the tests of the project's own checks, the four-state reset check
 and the SLVT share. A fresh clone took 24 minutes at 6 threads (commit
-`14b3f4b`). Build outputs go under
+`c282831`). Build outputs go under
 `build/`, which may be a link to a scratch disk.
 
 ## Sign-off
