@@ -544,14 +544,15 @@ M4 pins lie on the M4 tracks. Every slice pin is on M5 along the north
 edge, which faces the spine: south-row slices stand R0 and north-row slices
 MX.
 
-The top die follows from the slice: four slices and three 8.64 um
+The top die follows from the slice. Four slices and three 8.64 um
 channels with 4.32 um margins need 375.84 um across, a multiple of the
-0.432 um grid; the 1.4:1 aspect gives 268.38 um, and the spine between the
-rows is 49.14 um tall (54.54 um with its 2.7 um margins), room for the
-estimate memory (33.6 um) with its halo. The die is 100,868 um2 against the
-goal of 103,000 um2. The norm memory sits at the spine's centre and the
-estimate memory 20 um in from the east edge, so the output ports keep the
-spine's full height.
+0.432 um grid. The 1.4:1 aspect gives 268.38 um. The slice rows stand
+2.7 um inside the north and south edges, so the spine between them is
+268.38 - 2 x 106.92 - 2 x 2.7 = 49.14 um tall, room for the estimate memory
+(33.6 um) with its halo. The die is 100,868 um2 against the goal of
+103,000 um2. The norm memory sits at the spine's centre and the estimate
+memory 20 um in from the east edge, so the output ports keep the spine's
+full height.
 
 Bumps stand on a 50 um checkerboard, one to each whole 50 um square of the
 die and centred on it: 7 by 5, 18 VDD and 17 VSS, each a 16 um pad on M9.
