@@ -79,7 +79,8 @@ Each slice has one complex multiply-accumulate lane (``LANES = 1`` in
 ``cdd_pkg``). The lane handles one antenna per cycle, so a (u,k) takes
 ``CYC_PER_SC = 8 / LANES`` = 8 cycles in each slice, and all eight slices
 run in lockstep. The package also builds with two lanes, which changes no
-port, memory layout or group size (see the verification notes).
+port, memory layout or group size (verification notes, section Two-lane
+workload).
 
 The sequencer issues one window command per window to all slices. A window
 is one user over one group of six subcarriers: group 0 holds subcarriers 0
@@ -515,10 +516,11 @@ added or removed to reach a count.
      - 204,000
      -
 
-The table gives the first synthesis. The one-lane builds synthesized the
-slice to 26,178 cells and the top to 25,972 (``runs/one_lane.rst``), about
-235,000 in all. Both levels stay within sign-off's ceiling of 1.5 times
-their setting.
+The table gives the first synthesis. The first one-lane builds
+synthesized the slice to 26,178 cells and the top to 25,972
+(``runs/one_lane.rst``), about 235,000 in all, and the release run
+synthesized the slice to 26,175 (``synth_cells`` in ``runs/signoff.csv``).
+Both levels stay within sign-off's ceiling of 1.5 times their setting.
 
 Most of the slice's flops are storage. By word count the staging buffer (28
 words of 64 bits), the output buffer (24 words of 64 bits) and the delay
@@ -534,8 +536,9 @@ gave about 3,940 um2 placed at one lane:
   sites and 0.27 um rows), which also holds the two channel banks stacked
   at the west edge (84 um of height)
 
-The one-lane slice placed 4,020 um2 of cells, 54.4% of its 7,391 um2 free
-core (``scripts/check_targets.py`` on the first one-lane placement).
+The first one-lane slice placed 4,020 um2 of cells, 54.4% of its 7,391
+um2 free core (``scripts/check_targets.py`` on its global placement,
+``runs/one_lane.rst``).
 
 The two channel banks are stacked at the west edge, mirrored (MY) so that
 their M4 pins face the lanes, and the residual two-port sits at the east
@@ -566,11 +569,16 @@ staging, window, channel, partial sums, deltas, output buffer, BIST, scan,
 clock and resets.
 
 Scan chains are stitched after global placement by location in equal
-lengths, each from the end nearer its ``scan_in``: eight chains of about
-800 flops in the slice, and in the top chains 64 to 70 on ``clk`` (547
-flops each) and 71 on ``ctl_clk`` (157). Synchronizer first stages and the
-TAP stay off the chains. Slices route on M1 to M6, the top
-on M1 to M7 and only M7 over the slices; M8 and M9 carry power only.
+lengths, each from the end nearer its ``scan_in``. The slice has eight
+chains, about 690 flops each at one lane (5,533 flops at the first
+synthesis). In the top, chains 64 to 70 are on ``clk`` and chain 71 on
+``ctl_clk``. The scan shift on the two-lane placed top read 549 or 550
+flops on each of chains 64 to 70 and 157 on chain 71, and 800 or 801 on
+each chain through a two-lane slice (``runs/gate_sims.rst``).
+Synchronizer first stages and the TAP stay off the chains.
+
+Slices route on M1 to M6, the top on M1 to M7 and only M7 over the slices.
+M8 and M9 carry power only.
 
 The clock insertion budget is about 300 ps inside a slice and about 200 ps
 from the ``clk`` port to the slice clock pins, about 550 ps with the port's
