@@ -675,7 +675,10 @@ about 428 x 304 um, slices 97 x 115 um, spine 46 um tall) that is the spine
 centre seen from the outer pin of an end slice: 206 um along the spine and
 23 um across it, about 230 um. The top buffers such a run once, halfway.
 Longer runs, such as output collection at the east end and staging at the
-west end, get a pipeline register at the slice's column.
+west end, get a pipeline register at the slice's column. On the one-lane
+die (375.84 x 268.38 um, spine 49.14 um) the same run is about 184 um along
+the spine and 25 um across it, about 210 um, so the budget below is kept
+with some margin.
 
 The estimate uses the SS Liberty and the platform's M5 resistance and
 capacitance (19.3 ohm and 0.172 fF per um), so each 115 um segment is
