@@ -861,10 +861,13 @@ registers 6 ps earlier than the estimates had, so the top is centred 18 ps
 ahead of the slices (``CLOCK_CENTRE_OFFSET``). Centring once more on the
 global routes stopped the router twice (``runs/one_lane.rst``).
 
-Repair at the top aims 50% inside Liberty's slew limit (the slice keeps the
-flow's default of none). Its long runs from the south edge to the spine lie on M5 in the
-channels between slices, among parallel wires, and extract at about twice
-the estimate's capacitance (``runs/top_route.rst``).
+Repair aims inside Liberty's slew limit, by 50% at the top and 30% in the
+slice. The top's long runs from the south edge to the spine lie on M5 in
+the channels between slices, among parallel wires, and extract at about
+twice the estimate's capacitance (``runs/top_route.rst``). In the slice,
+without a margin, a placement buffer (``BUFx10``) with 105 loads read
+0.403 ns of slew at SS against 0.32 ns once extracted, in the start of
+the release run on commit ``aa95be4`` (``runs/release_1_0.rst``).
 
 The ECO stage extracts the routed database in a session of its own and
 reads that SPEF for each corner in the next session, since extraction drops
@@ -877,8 +880,9 @@ wires, so that global and detailed routing see only those nets. The
 resizer is not used: in a fresh session it builds its parasitics on global
 routes, and a routed database has none (``RSZ-0074``). This hold repair is
 switched off at both levels (``ECO_REPAIR = 0``). The slice meets its
-margins without it, and on the second routed top detailed routing stopped
-each time on a scan flop's pin without access points (``DRT-1231``). At the
+margins without it, and on the second routed two-lane top detailed routing
+stopped each time on a scan flop's pin without access points
+(``DRT-1231``, ``runs/top_route.rst``). At the
 top a last session, on a second extraction, gives the cells of paths short
 of 5 ps of setup their SLVT twins, which keep the footprint and the
 routing.
