@@ -897,8 +897,8 @@ RTL freeze
 
 The RTL is frozen at commit ``c112bf2``, its last change, which split the
 scaler's mantissa load and took late valid inputs off the port data
-enables. Both levels were then taken to GDS and signed off once
-(``runs/signoff_slice.rst``, ``runs/signoff_top.rst``), and no miss of that
+enables. Both levels were then taken to GDS at two lanes and signed off
+once (``runs/signoff_slice.rst``, ``runs/signoff_top.rst``), and no miss of that
 pass calls for a change of the RTL: the setup misses of the top lie in its
 clock tree, and the others in the flow and the bench. Coverage is measured
 in CI. After the freeze an RTL change needs a reason from a report, a
@@ -914,23 +914,23 @@ Changes after the freeze:
 * ``cdd_slice_ctrl.sv``, ``cdd_out_buf.sv``, ``cdd_stage_buf.sv``: their
   simulation checks wait for a first reset in the same way, and sit under
   ``ifndef SYNTHESIS``. Reason: the same failing test after the first
-  change; every run of the second top's gate-level simulation stopped on
+  change; every run of the second two-lane top's gate-level simulation stopped on
   ``cdd_slice_ctrl``'s check of a staged word written with an update
   pending, before the reset reached the slice. Before this change the
   checks stood outside ``ifndef SYNTHESIS`` and synthesis kept logic for
-  them: the slice synthesizes to 34,527 cells against 34,669 before, so
-  both levels were built again (third build).
+  them: the two-lane slice synthesizes to 34,527 cells against 34,669
+  before, so both levels were built again (third two-lane build).
 * ``cdd_pkg.sv``: ``LANES`` from 2 to 1, with the defaults of the flow and
   the ``Makefile`` (commit ``ceec822``). Reason: a report, the first
   synthesis (``runs/first_synthesis.rst``), which gave 25,883 slice cells at
   one lane and 34,494 at two against the planned 24,000. The statement of
   work accepts one or two lanes with a sweep of 768/LANES cycles, so one
-  lane is the count nearer the planned size (Ystad-CDD architecture,
-  section Revision after the first full pass). The throughput goal is now
+  lane is the count nearer the planned size. The throughput goal is now
   768 cycles a symbol, and the planned size is corrected to the measured
   counts (Sizing and floorplan). The two-lane builds, taken to GDS and
   signed off level by level, are the earlier builds, and their records stay
-  in ``runs/``. Two lanes are still built and run by ``make lanes2``.
+  in ``runs/``. The two-lane workload is still simulated by ``make
+  lanes2`` (verification notes, section Two-lane workload).
 
 Continuous integration
 ----------------------
