@@ -939,15 +939,20 @@ Continuous integration
 minutes. It installs what is missing and then runs the README's test
 command, ``make ci``. A step that fails fails the run. The steps are:
 
-* ``signoff run --only lock,design,bench`` on both levels;
+* the slice's flow through global placement with its placement checks, and
+  on through its clock tree to the timing abstract that the top's early
+  check reads;
+* the top's synthesis;
+* ``signoff run --only lock,design,bench,coverage,mutants`` on both levels;
 * ``signoff run --early`` on the slice's placed database and on the top's
   synthesized netlist;
-* the slice's flow through global placement;
-* ``scripts/check_targets.py`` on the placed slice and the flow settings,
-  and its test on a deliberately wrong layout.
-
-Mutants join the first step once the bench passes, and coverage at RTL
-freeze.
+* ``scripts/check_targets.py`` on the placed slice and the flow settings of
+  both levels;
+* the unit tests in ``tests/``, which include the target check's test on a
+  deliberately wrong layout and the tests of the project's other checks and
+  of the hand-off check;
+* ``make xcheck`` and ``make slvt``, the four-state reset check on the RTL
+  and the SLVT share of the synthesized netlists.
 
 The target check holds the placed slice and the settings to the plan:
 
@@ -973,6 +978,12 @@ The target check holds the placed slice and the settings to the plan:
        synchronizer first stage on a chain, every other flop on one
    * - ``routing_layers``
      - ``MAX_ROUTING_LAYER`` M6 in the slice and M7 in the top
+   * - ``die``
+     - the top's die derived from the placed slice's outline and the
+       channels and margins of ``flow/cdd_top/setup.tcl``, as the floorplan
+       derives it: channels at most 12 um, aspect 1.4:1 within 0.005, a
+       spine of at least 30 um, and an area within sign-off's
+       ``die_area_um2`` goal
 
 A miss that is known stands in ``signoff/pending`` under the key
 ``check_targets/ITEM`` with its figure. The check then reports it as open,
