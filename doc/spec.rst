@@ -483,8 +483,8 @@ flops and 71 for its ``ctl_clk`` flops. The scan ports are declared in the
 RTL with outputs tied low, and chains are stitched after placement.
 
 Clock gates are explicit (``cdd_clock_gate`` around ``ICGx1_ASAP7_75t_R``)
-on the staging and output buffer words, with the test enable driven by
-``scan_en``.
+on the delay-line entries and the staging and output buffer words, with
+the test enable driven by ``scan_en``.
 
 Sizing and floorplan
 --------------------
@@ -591,7 +591,8 @@ Timing constraints
 
 Each level has one SDC file for each mode (``flow/cdd_slice/func.sdc`` and
 so on), in ps and fF, with the clocks and case analysis of the mode table
-above. The flow builds with the func file, and sign-off times all three.
+above. Sign-off times all three. The flow builds with ``flow.sdc``, the
+func file without its case analysis (section Physical design flow).
 
 BIST select is held where it steers the wrappers. In the top that is the
 output of the register ``bist_sel_q`` in ``u_bist_ctrl``, which synthesis
@@ -814,6 +815,20 @@ from ``scan_en`` are out of timing, since every sign-off mode holds it. In
 the top the gated scan outputs are out of timing, and the scan inputs and
 ``test_mode`` keep only their hold checks, because their 4,500 ps budgets fit
 only the shift period. Sign-off reads only the three mode files.
+
+``flow.sdc`` also repairs hold with more margin where the builds fell
+short. These margins serve the flow's own repair, and sign-off does not
+see them:
+
+* 6 ps more hold uncertainty on the slice's residual memory write clock,
+  since the first one-lane slice kept its write data 1.8 ps short of hold
+  at FF (``runs/one_lane.rst``);
+* 12 ps more hold uncertainty on the slice clock pins in the top, since the
+  slice's timing view holds its clock arrival without the derates that
+  flat timing applies inside it;
+* a minimum input delay 15 ps under the budget on the top's stream inputs,
+  since the first one-lane top missed hold by 3.8 ps at FF on
+  ``rsd_in_data[182]`` (``runs/one_lane.rst``).
 
 Each scan port has a buffer of its own, added when the chains are stitched.
 The scan inputs had no load before stitching, so port buffering passed them
