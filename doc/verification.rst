@@ -180,8 +180,11 @@ the case, and every later beat then failed. With it, the slice's
 the run with the slice bank fault on both netlists, where the flattened
 netlist names the macro ``u_u_bank0.u_macro``, so the fault plusarg
 matched no macro and BIST passed. The models now read ``*`` in the fault
-text as any run of characters and the run names ``g_slice[3].u_slice.*u_bank0``;
-the slice's ``gatesim`` then passed 24 of 24 items.
+text as any run of characters and the run names
+``g_slice[3].u_slice.*u_bank0``. The slice's ``gatesim`` then passed 24 of
+24 items, on the second whole sign-off run of the two-lane slice
+(``runs/signoff_slice.rst``) and on the release run's one-lane slice
+(``runs/release_1_0.rst``).
 
 The twelve runs simulate in 7.1 s in all (``rtl_simulation_s`` of the top
 run below), within the 40 s that the mutant and netlist runs allow.
@@ -222,10 +225,10 @@ releases ``rst`` only a few clk edges after the pin. The delay line's checks
 therefore wait for a first reset (``ifndef SYNTHESIS``), and so do those of
 ``cdd_slice_ctrl``, ``cdd_out_buf`` and ``cdd_stage_buf`` since the third
 build. Before that the latter failed every gate-level run of the top from
-random starts; with the guard the top's gate-level simulation passes 24 of
-24 on the third and fourth tops (``runs/signoff_top.rst``). The guard took
-the checks out of synthesis, which had kept logic for them: the slice
-synthesizes to 34,527 cells against 34,669.
+random starts. With the guard the top's gate-level simulation passed 24 of
+24 on the third and fourth two-lane tops (``runs/signoff_top.rst``). The
+guard took the checks out of synthesis, which had kept logic for them: the
+two-lane slice synthesizes to 34,527 cells against 34,669.
 
 Two-lane workload
 -----------------
@@ -409,12 +412,16 @@ Slice (``cdd_slice``):
 What was not run
 ----------------
 
-- At one lane only the checks above were run. Gate-level simulation of
-  the bench and every later check wait for the one-lane builds. The
+- At one lane the checks above were run, and the slice's whole sign-off
+  run in the release run passed its gate-level simulation, 24 of 24
+  (``runs/release_1_0.rst``). The top's gate-level simulation and every
+  check on the one-lane final netlists of the top have not run. The
   two-lane builds' whole sign-off runs are recorded in
   ``runs/signoff_slice.rst`` and ``runs/signoff_top.rst``.
 - BIST on the final netlists and the top's scan shift are simulated by the
-  project's own scripts (``runs/gate_sims.rst``), without cell delays.
+  project's own scripts without cell delays. They ran on the two-lane
+  placed top (``runs/gate_sims.rst``) and on the two-lane final netlists
+  (``runs/signoff_top.rst``), and have not run at one lane.
 - The present bench was not run in Icarus. Only the ``scaling`` run has
   passed there, on an earlier bench.
 - ``tb/run_lanes2.sh`` covers the workload only. The other runs were
