@@ -6,8 +6,8 @@ operation, in limits and mode changes, and in budgets. A second reading of
 the plan added the cases R11 to R15. The revision after the first full
 pass (one lane, outline, power split, clock and flat timing) was reviewed
 once more against the measured two-lane builds, which added R16 to R18.
-Every fix below is in the specification. The last column names the bench run (``+test=NAME``) or the
-flow run that covers the case.
+Every fix below is in the specification. The last column names the bench
+run (``+test=NAME``) or the flow run that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -73,8 +73,9 @@ flow run that covers the case.
      - The top's IR share could not be met with point feeds and doubled
        macro power.
      - high
-     - Split 0.5% slice and 2.5% top at 1.25 times; near-solid M8 and M9
-       mesh; bumps given as pads; macro power only above the Liberty's.
+     - Split 0.5% slice and 2.5% top at 1.25 times, split again in R16;
+       near-solid M8 and M9 mesh; bumps given as pads; macro power only
+       above the Liberty's.
      - Early IR run of the top grid on the floorplan; ``ir`` at both
        levels; own IR maps at 1.25 times
    * - R8
@@ -153,7 +154,7 @@ flow run that covers the case.
        270.5 um (102,470 um2), over the 101,000 um2 then planned, and
        holding the height cuts the slice to 54.8% utilization.
      - high
-     - Slice 85.32 x 106.92 um (53.0%), die 375.84 x 268.38 um (100,870
+     - Slice 85.32 x 106.92 um (53.0%), die 375.84 x 268.38 um (100,868
        um2), die area goal 103,000 um2 with 2% for the placed area and
        rounding.
      - The floorplan check in CI (``scripts/check_targets.py``:
