@@ -198,8 +198,9 @@ is high). The requester then lowers ``reg_req``, and the port lowers
 ``reg_ack`` in the next cycle. A new request may start once ``reg_ack`` is
 low. ``reg_rdata`` changes only at the edge at which ``reg_ack`` rises, and
 a control reset clears it. An access to an unmapped address acknowledges,
-reads zero and writes nothing. While ``ctl_rst_n`` holds the control domain in reset, ``reg_ack``
-stays low; a request pending at the release is served after it.
+reads zero and writes nothing. While ``ctl_rst_n`` holds the control domain
+in reset, ``reg_ack`` stays low, and a request pending at the release is
+served after it.
 
 .. list-table::
    :header-rows: 1

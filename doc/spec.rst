@@ -184,9 +184,9 @@ Every symbol and every channel load carries an 8-bit RB number. The
 sequencer selects the bank pair by matching numbers, never by counting
 symbols. RB numbers are compared modulo 256: ``a`` is newer than ``b``
 when ``(a - b) mod 256`` lies in 1 to 127, and numbers 128 apart count as
-older. The producer sends loads in increasing RB order; a load older than
-the live block is a protocol error whose outcome depends on timing. When a complete symbol with RB
-number t is at the head of the queue:
+older. The producer sends loads in increasing RB order. A load older than
+the live block is a protocol error whose outcome depends on timing. When a
+complete symbol with RB number t is at the head of the queue:
 
 1. If the live pair is valid and holds t, the symbol runs on it.
 2. Otherwise, if the idle pair is loaded with t, the pairs swap at the
@@ -337,9 +337,9 @@ The top's estimate memory (``fakeregfile_128x64``) has two batches of 48
 words, batch b at ``b*64``. Estimate (u,k) is written into word
 ``b*64 + 4k + u/2``, half ``u % 2`` (write mask). After a symbol's last
 delta is written its batch is marked full, and the estimate port reads it
-out as 48 words in address order, ``est_out_last`` on word 47. A batch is busy from its
-symbol's start until word 47 is accepted, and batches are read out in the
-order in which they filled.
+out as 48 words in address order, ``est_out_last`` on word 47. A batch is
+busy from its symbol's start until word 47 is accepted, and batches are
+read out in the order in which they filled.
 
 Resets
 ------
@@ -913,11 +913,11 @@ RTL freeze
 The RTL is frozen at commit ``c112bf2``, its last change, which split the
 scaler's mantissa load and took late valid inputs off the port data
 enables. Both levels were then taken to GDS at two lanes and signed off
-once (``runs/signoff_slice.rst``, ``runs/signoff_top.rst``), and no miss of that
-pass calls for a change of the RTL: the setup misses of the top lie in its
-clock tree, and the others in the flow and the bench. Coverage is measured
-in CI. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+once (``runs/signoff_slice.rst``, ``runs/signoff_top.rst``). No miss of
+that pass calls for a change of the RTL, because the setup misses of the
+top lie in its clock tree and the others in the flow and the bench.
+Coverage is measured in CI. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 Changes after the freeze:
 
@@ -929,8 +929,8 @@ Changes after the freeze:
 * ``cdd_slice_ctrl.sv``, ``cdd_out_buf.sv``, ``cdd_stage_buf.sv``: their
   simulation checks wait for a first reset in the same way, and sit under
   ``ifndef SYNTHESIS``. Reason: the same failing test after the first
-  change; every run of the second two-lane top's gate-level simulation stopped on
-  ``cdd_slice_ctrl``'s check of a staged word written with an update
+  change. Every run of the second two-lane top's gate-level simulation
+  stopped on ``cdd_slice_ctrl``'s check of a staged word written with an update
   pending, before the reset reached the slice. Before this change the
   checks stood outside ``ifndef SYNTHESIS`` and synthesis kept logic for
   them: the two-lane slice synthesizes to 34,527 cells against 34,669

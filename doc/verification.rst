@@ -141,9 +141,10 @@ design review that the run covers.
      - every output at the limits of the number formats
      -
 
-The macro models in ``tb/models`` take the fault plusargs. ``+macro_fault=TEXT``
-holds read data bit 0 at 1 in every macro whose instance name contains
-TEXT, ``+macro_fault_value=0`` holds it at 0 instead, and
+The macro models in ``tb/models`` take the fault plusargs.
+``+macro_fault=TEXT`` holds read data bit 0 at 1 in every macro whose
+instance name contains TEXT, ``+macro_fault_value=0`` holds it at 0
+instead, and
 ``+macro_fault_addr=N`` limits the fault to address N. Address 254 is read
 by every March element that reads, but it is the first address of none,
 so an engine that reads only at the start of an element misses it.
@@ -162,8 +163,8 @@ Every run also applies these monitors:
   during a control reset and the three ``ctl_clk`` edges after it.
 - Within a load and outside a reset or the BIST hold, ``chn_in_ready``
   may be low only on words 0 to 2 (behind a first word that waits for the
-  idle pair), and on a norm word for single cycles. The ``workload`` run prints the number of such norm
-  stalls.
+  idle pair), and on a norm word for single cycles. The ``workload`` run
+  prints the number of such norm stalls.
 
 Both resets synchronize their assertion, so for the first edges of a reset
 the port registers still show the traffic in flight or, at power-up, a
