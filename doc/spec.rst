@@ -79,7 +79,8 @@ Each slice has one complex multiply-accumulate lane (``LANES = 1`` in
 ``cdd_pkg``). The lane handles one antenna per cycle, so a (u,k) takes
 ``CYC_PER_SC = 8 / LANES`` = 8 cycles in each slice, and all eight slices
 run in lockstep. The package also builds with two lanes, which changes no
-port, memory layout or group size (see the verification notes).
+port, memory layout or group size (verification notes, section Two-lane
+workload).
 
 The sequencer issues one window command per window to all slices. A window
 is one user over one group of six subcarriers: group 0 holds subcarriers 0
@@ -183,9 +184,9 @@ Every symbol and every channel load carries an 8-bit RB number. The
 sequencer selects the bank pair by matching numbers, never by counting
 symbols. RB numbers are compared modulo 256: ``a`` is newer than ``b``
 when ``(a - b) mod 256`` lies in 1 to 127, and numbers 128 apart count as
-older. The producer sends loads in increasing RB order; a load older than
-the live block is a protocol error whose outcome depends on timing. When a complete symbol with RB
-number t is at the head of the queue:
+older. The producer sends loads in increasing RB order. A load older than
+the live block is a protocol error whose outcome depends on timing. When a
+complete symbol with RB number t is at the head of the queue:
 
 1. If the live pair is valid and holds t, the symbol runs on it.
 2. Otherwise, if the idle pair is loaded with t, the pairs swap at the
@@ -336,9 +337,9 @@ The top's estimate memory (``fakeregfile_128x64``) has two batches of 48
 words, batch b at ``b*64``. Estimate (u,k) is written into word
 ``b*64 + 4k + u/2``, half ``u % 2`` (write mask). After a symbol's last
 delta is written its batch is marked full, and the estimate port reads it
-out as 48 words in address order, ``est_out_last`` on word 47. A batch is busy from its
-symbol's start until word 47 is accepted, and batches are read out in the
-order in which they filled.
+out as 48 words in address order, ``est_out_last`` on word 47. A batch is
+busy from its symbol's start until word 47 is accepted, and batches are
+read out in the order in which they filled.
 
 Resets
 ------
@@ -482,8 +483,8 @@ flops and 71 for its ``ctl_clk`` flops. The scan ports are declared in the
 RTL with outputs tied low, and chains are stitched after placement.
 
 Clock gates are explicit (``cdd_clock_gate`` around ``ICGx1_ASAP7_75t_R``)
-on the staging and output buffer words, with the test enable driven by
-``scan_en``.
+on the delay-line entries and the staging and output buffer words, with
+the test enable driven by ``scan_en``.
 
 Sizing and floorplan
 --------------------
@@ -515,10 +516,11 @@ added or removed to reach a count.
      - 204,000
      -
 
-The table gives the first synthesis. The one-lane builds synthesized the
-slice to 26,178 cells and the top to 25,972 (``runs/one_lane.rst``), about
-235,000 in all. Both levels stay within sign-off's ceiling of 1.5 times
-their setting.
+The table gives the first synthesis. The first one-lane builds
+synthesized the slice to 26,178 cells and the top to 25,972
+(``runs/one_lane.rst``), about 235,000 in all, and the release run
+synthesized the slice to 26,175 (``synth_cells`` in ``runs/signoff.csv``).
+Both levels stay within sign-off's ceiling of 1.5 times their setting.
 
 Most of the slice's flops are storage. By word count the staging buffer (28
 words of 64 bits), the output buffer (24 words of 64 bits) and the delay
@@ -534,8 +536,9 @@ gave about 3,940 um2 placed at one lane:
   sites and 0.27 um rows), which also holds the two channel banks stacked
   at the west edge (84 um of height)
 
-The one-lane slice placed 4,020 um2 of cells, 54.4% of its 7,391 um2 free
-core (``scripts/check_targets.py`` on the first one-lane placement).
+The first one-lane slice placed 4,020 um2 of cells, 54.4% of its 7,391
+um2 free core (``scripts/check_targets.py`` on its global placement,
+``runs/one_lane.rst``).
 
 The two channel banks are stacked at the west edge, mirrored (MY) so that
 their M4 pins face the lanes, and the residual two-port sits at the east
@@ -544,14 +547,15 @@ M4 pins lie on the M4 tracks. Every slice pin is on M5 along the north
 edge, which faces the spine: south-row slices stand R0 and north-row slices
 MX.
 
-The top die follows from the slice: four slices and three 8.64 um
+The top die follows from the slice. Four slices and three 8.64 um
 channels with 4.32 um margins need 375.84 um across, a multiple of the
-0.432 um grid; the 1.4:1 aspect gives 268.38 um, and the spine between the
-rows is 49.14 um tall (54.54 um with its 2.7 um margins), room for the
-estimate memory (33.6 um) with its halo. The die is 100,868 um2 against the
-goal of 103,000 um2. The norm memory sits at the spine's centre and the
-estimate memory 20 um in from the east edge, so the output ports keep the
-spine's full height.
+0.432 um grid. The 1.4:1 aspect gives 268.38 um. The slice rows stand
+2.7 um inside the north and south edges, so the spine between them is
+268.38 - 2 x 106.92 - 2 x 2.7 = 49.14 um tall, room for the estimate memory
+(33.6 um) with its halo. The die is 100,868 um2 against the goal of
+103,000 um2. The norm memory sits at the spine's centre and the estimate
+memory 20 um in from the east edge, so the output ports keep the spine's
+full height.
 
 Bumps stand on a 50 um checkerboard, one to each whole 50 um square of the
 die and centred on it: 7 by 5, 18 VDD and 17 VSS, each a 16 um pad on M9.
@@ -565,11 +569,16 @@ staging, window, channel, partial sums, deltas, output buffer, BIST, scan,
 clock and resets.
 
 Scan chains are stitched after global placement by location in equal
-lengths, each from the end nearer its ``scan_in``: eight chains of about
-800 flops in the slice, and in the top chains 64 to 70 on ``clk`` (547
-flops each) and 71 on ``ctl_clk`` (157). Synchronizer first stages and the
-TAP stay off the chains. Slices route on M1 to M6, the top
-on M1 to M7 and only M7 over the slices; M8 and M9 carry power only.
+lengths, each from the end nearer its ``scan_in``. The slice has eight
+chains, about 690 flops each at one lane (5,533 flops at the first
+synthesis). In the top, chains 64 to 70 are on ``clk`` and chain 71 on
+``ctl_clk``. The scan shift on the two-lane placed top read 549 or 550
+flops on each of chains 64 to 70 and 157 on chain 71, and 800 or 801 on
+each chain through a two-lane slice (``runs/gate_sims.rst``).
+Synchronizer first stages and the TAP stay off the chains.
+
+Slices route on M1 to M6, the top on M1 to M7 and only M7 over the slices.
+M8 and M9 carry power only.
 
 The clock insertion budget is about 300 ps inside a slice and about 200 ps
 from the ``clk`` port to the slice clock pins, about 550 ps with the port's
@@ -582,7 +591,8 @@ Timing constraints
 
 Each level has one SDC file for each mode (``flow/cdd_slice/func.sdc`` and
 so on), in ps and fF, with the clocks and case analysis of the mode table
-above. The flow builds with the func file, and sign-off times all three.
+above. Sign-off times all three. The flow builds with ``flow.sdc``, the
+func file without its case analysis (section Physical design flow).
 
 BIST select is held where it steers the wrappers. In the top that is the
 output of the register ``bist_sel_q`` in ``u_bist_ctrl``, which synthesis
@@ -666,7 +676,10 @@ about 428 x 304 um, slices 97 x 115 um, spine 46 um tall) that is the spine
 centre seen from the outer pin of an end slice: 206 um along the spine and
 23 um across it, about 230 um. The top buffers such a run once, halfway.
 Longer runs, such as output collection at the east end and staging at the
-west end, get a pipeline register at the slice's column.
+west end, get a pipeline register at the slice's column. On the one-lane
+die (375.84 x 268.38 um, spine 49.14 um) the same run is about 184 um along
+the spine and 25 um across it, about 210 um, so the budget below is kept
+with some margin.
 
 The estimate uses the SS Liberty and the platform's M5 resistance and
 capacitance (19.3 ohm and 0.172 fF per um), so each 115 um segment is
@@ -803,6 +816,20 @@ the top the gated scan outputs are out of timing, and the scan inputs and
 ``test_mode`` keep only their hold checks, because their 4,500 ps budgets fit
 only the shift period. Sign-off reads only the three mode files.
 
+``flow.sdc`` also repairs hold with more margin where the builds fell
+short. These margins serve the flow's own repair, and sign-off does not
+see them:
+
+* 6 ps more hold uncertainty on the slice's residual memory write clock,
+  since the first one-lane slice kept its write data 1.8 ps short of hold
+  at FF (``runs/one_lane.rst``);
+* 12 ps more hold uncertainty on the slice clock pins in the top, since the
+  slice's timing view holds its clock arrival without the derates that
+  flat timing applies inside it;
+* a minimum input delay 15 ps under the budget on the top's stream inputs,
+  since the first one-lane top missed hold by 3.8 ps at FF on
+  ``rsd_in_data[182]`` (``runs/one_lane.rst``).
+
 Each scan port has a buffer of its own, added when the chains are stitched.
 The scan inputs had no load before stitching, so port buffering passed them
 over.
@@ -849,10 +876,13 @@ registers 6 ps earlier than the estimates had, so the top is centred 18 ps
 ahead of the slices (``CLOCK_CENTRE_OFFSET``). Centring once more on the
 global routes stopped the router twice (``runs/one_lane.rst``).
 
-Repair at the top aims 50% inside Liberty's slew limit (the slice keeps the
-flow's default of none). Its long runs from the south edge to the spine lie on M5 in the
-channels between slices, among parallel wires, and extract at about twice
-the estimate's capacitance (``runs/top_route.rst``).
+Repair aims inside Liberty's slew limit, by 50% at the top and 30% in the
+slice. The top's long runs from the south edge to the spine lie on M5 in
+the channels between slices, among parallel wires, and extract at about
+twice the estimate's capacitance (``runs/top_route.rst``). In the slice,
+without a margin, a placement buffer (``BUFx10``) with 105 loads read
+0.403 ns of slew at SS against 0.32 ns once extracted, in the start of
+the release run on commit ``aa95be4`` (``runs/release_1_0.rst``).
 
 The ECO stage extracts the routed database in a session of its own and
 reads that SPEF for each corner in the next session, since extraction drops
@@ -865,8 +895,9 @@ wires, so that global and detailed routing see only those nets. The
 resizer is not used: in a fresh session it builds its parasitics on global
 routes, and a routed database has none (``RSZ-0074``). This hold repair is
 switched off at both levels (``ECO_REPAIR = 0``). The slice meets its
-margins without it, and on the second routed top detailed routing stopped
-each time on a scan flop's pin without access points (``DRT-1231``). At the
+margins without it, and on the second routed two-lane top detailed routing
+stopped each time on a scan flop's pin without access points
+(``DRT-1231``, ``runs/top_route.rst``). At the
 top a last session, on a second extraction, gives the cells of paths short
 of 5 ps of setup their SLVT twins, which keep the footprint and the
 routing.
@@ -881,12 +912,12 @@ RTL freeze
 
 The RTL is frozen at commit ``c112bf2``, its last change, which split the
 scaler's mantissa load and took late valid inputs off the port data
-enables. Both levels were then taken to GDS and signed off once
-(``runs/signoff_slice.rst``, ``runs/signoff_top.rst``), and no miss of that
-pass calls for a change of the RTL: the setup misses of the top lie in its
-clock tree, and the others in the flow and the bench. Coverage is measured
-in CI. After the freeze an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+enables. Both levels were then taken to GDS at two lanes and signed off
+once (``runs/signoff_slice.rst``, ``runs/signoff_top.rst``). No miss of
+that pass calls for a change of the RTL, because the setup misses of the
+top lie in its clock tree and the others in the flow and the bench.
+Coverage is measured in CI. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
 
 Changes after the freeze:
 
@@ -898,23 +929,23 @@ Changes after the freeze:
 * ``cdd_slice_ctrl.sv``, ``cdd_out_buf.sv``, ``cdd_stage_buf.sv``: their
   simulation checks wait for a first reset in the same way, and sit under
   ``ifndef SYNTHESIS``. Reason: the same failing test after the first
-  change; every run of the second top's gate-level simulation stopped on
-  ``cdd_slice_ctrl``'s check of a staged word written with an update
+  change. Every run of the second two-lane top's gate-level simulation
+  stopped on ``cdd_slice_ctrl``'s check of a staged word written with an update
   pending, before the reset reached the slice. Before this change the
   checks stood outside ``ifndef SYNTHESIS`` and synthesis kept logic for
-  them: the slice synthesizes to 34,527 cells against 34,669 before, so
-  both levels were built again (third build).
+  them: the two-lane slice synthesizes to 34,527 cells against 34,669
+  before, so both levels were built again (third two-lane build).
 * ``cdd_pkg.sv``: ``LANES`` from 2 to 1, with the defaults of the flow and
   the ``Makefile`` (commit ``ceec822``). Reason: a report, the first
   synthesis (``runs/first_synthesis.rst``), which gave 25,883 slice cells at
   one lane and 34,494 at two against the planned 24,000. The statement of
   work accepts one or two lanes with a sweep of 768/LANES cycles, so one
-  lane is the count nearer the planned size (Ystad-CDD architecture,
-  section Revision after the first full pass). The throughput goal is now
+  lane is the count nearer the planned size. The throughput goal is now
   768 cycles a symbol, and the planned size is corrected to the measured
   counts (Sizing and floorplan). The two-lane builds, taken to GDS and
   signed off level by level, are the earlier builds, and their records stay
-  in ``runs/``. Two lanes are still built and run by ``make lanes2``.
+  in ``runs/``. The two-lane workload is still simulated by ``make
+  lanes2`` (verification notes, section Two-lane workload).
 
 Continuous integration
 ----------------------
@@ -923,15 +954,20 @@ Continuous integration
 minutes. It installs what is missing and then runs the README's test
 command, ``make ci``. A step that fails fails the run. The steps are:
 
-* ``signoff run --only lock,design,bench`` on both levels;
+* the slice's flow through global placement with its placement checks, and
+  on through its clock tree to the timing abstract that the top's early
+  check reads;
+* the top's synthesis;
+* ``signoff run --only lock,design,bench,coverage,mutants`` on both levels;
 * ``signoff run --early`` on the slice's placed database and on the top's
   synthesized netlist;
-* the slice's flow through global placement;
-* ``scripts/check_targets.py`` on the placed slice and the flow settings,
-  and its test on a deliberately wrong layout.
-
-Mutants join the first step once the bench passes, and coverage at RTL
-freeze.
+* ``scripts/check_targets.py`` on the placed slice and the flow settings of
+  both levels;
+* the unit tests in ``tests/``, which include the target check's test on a
+  deliberately wrong layout and the tests of the project's other checks and
+  of the hand-off check;
+* ``make xcheck`` and ``make slvt``, the four-state reset check on the RTL
+  and the SLVT share of the synthesized netlists.
 
 The target check holds the placed slice and the settings to the plan:
 
@@ -957,6 +993,12 @@ The target check holds the placed slice and the settings to the plan:
        synchronizer first stage on a chain, every other flop on one
    * - ``routing_layers``
      - ``MAX_ROUTING_LAYER`` M6 in the slice and M7 in the top
+   * - ``die``
+     - the top's die derived from the placed slice's outline and the
+       channels and margins of ``flow/cdd_top/setup.tcl``, as the floorplan
+       derives it: channels at most 12 um, aspect 1.4:1 within 0.005, a
+       spine of at least 30 um, and an area within sign-off's
+       ``die_area_um2`` goal
 
 A miss that is known stands in ``signoff/pending`` under the key
 ``check_targets/ITEM`` with its figure. The check then reports it as open,
