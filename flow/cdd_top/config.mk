@@ -81,10 +81,13 @@ export POST_CTS_TCL = $(BLOCK_DIR)/clock_balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
-# The top's leaves are not padded: on the first one-lane top, padding into a
-# 20 ps window of the latest sink (560.2 ps, 143 ps after the earliest) took
-# 1,703 buffers and left the sinks at 532.8 to 665.4 ps at SS. The top is
-# only centred on the slices' registers.
+# On the first one-lane top, padding into a 20 ps window of the latest sink
+# (560.2 ps, 143 ps after the earliest) took 1,703 buffers and left the sinks
+# at 532.8 to 665.4 ps at SS. Once the branch buffers sit on their loads and
+# late branches are fed one level higher, the leaves lie closer, and the
+# early ones are padded into a window as in the slice.
+export CLOCK_PAD_WINDOW = 20
+export CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
 # Centring aims the middle of the top's registers this much (ps) ahead of
 # the slices' registers on placement estimates: on the first one-lane top the
 # global routes moved the top 12 ps later and the slices 6 ps earlier.
