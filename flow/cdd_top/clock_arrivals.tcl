@@ -184,6 +184,22 @@ proc centre_top {block slice_master head branch_of corner} {
       break
     }
   }
-  utl::info FLW 967 [format "%d stages at the top's head, %d at the H-tree root: slice registers at %.1f ps, top registers centred at %.1f ps" \
-    [delay_stages $block $head] [delay_stages $block $root] $slices $top]
+
+  # HEAD TRIM
+  # A stage moves the top by about 17 ps, so the head's own size takes up
+  # the rest.
+  set head_inst [$block findInst $head]
+  set best [list [expr {abs($offset)}] [[$head_inst getMaster] getName]]
+  foreach cell {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+      BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+    $head_inst swapMaster [[ord::get_db] findMaster $cell]
+    lassign [centre_offset $block $slice_master $head $branch_of $corner] offset slices top
+    if {abs($offset) < [lindex $best 0]} {
+      set best [list [expr {abs($offset)}] $cell]
+    }
+  }
+  $head_inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+  lassign [centre_offset $block $slice_master $head $branch_of $corner] offset slices top
+  utl::info FLW 967 [format "%d stages at the top's head, %d at the H-tree root, head %s: slice registers at %.1f ps, top registers centred at %.1f ps" \
+    [delay_stages $block $head] [delay_stages $block $root] [lindex $best 1] $slices $top]
 }

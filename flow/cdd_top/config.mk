@@ -89,9 +89,11 @@ export HOLD_SLACK_MARGIN = 10
 export CLOCK_PAD_WINDOW = 20
 export CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
 # Centring aims the middle of the top's registers this much (ps) ahead of
-# the slices' registers on placement estimates: on the first one-lane top the
-# global routes moved the top 12 ps later and the slices 6 ps earlier.
-export CLOCK_CENTRE_OFFSET = 18
+# the slices' registers on placement estimates, and a negative value aims it
+# later. With the branch moves and padding, a top centred 12.1 ps ahead on
+# estimates came 32.1 ps ahead once routed, at SS and FF alike, so the
+# estimates are aimed 20 ps behind.
+export CLOCK_CENTRE_OFFSET = -20
 # ROUTING
 # Signals use M2 to M7, and only M7 over the slices, whose LEF blocks M1 to
 # M6. M8 and M9 hold only the grid. The slice's routed GDS is merged into the
