@@ -15,11 +15,12 @@ that gives its figures.
 Die and pins
 ------------
 
-The die is 375.84 x 268.38 um (100,870 um2, aspect 1.4:1). The slices are
+The die is 375.84 x 268.38 um (100,868 um2, aspect 1.4:1). The slices are
 85.32 x 106.92 um, four in the north row (mirrored, MX) and four in the
 south row (R0), each with its pin edge facing the spine. The channels
 between slices are 8.64 um and the west and east margins 4.32 um. The
-spine with its margins takes the 54.54 um between the rows.
+slice rows stand 2.7 um inside the north and south edges, and the spine
+between them is 49.14 um tall.
 
 Top signals are routed on M1 to M7, and only M7 crosses the slices. M8 and
 M9 carry the power mesh alone. The abstract obstructs every metal from M1
@@ -62,7 +63,8 @@ Power enters through a bump array at 50 um pitch over the whole die, VDD
 and VSS alternating in a checkerboard, 18 VDD and 17 VSS bumps in a 7 x 5
 array. Each bump lands on the M9 mesh. ``VDD`` and ``VSS`` are the
 abstract's supply pins. Sign-off feeds each rail at the points under its
-bumps (``signoff/cdd_top.power.toml``, written by ``make ir-maps``).
+bumps (``signoff/cdd_top.power.toml``, written by ``make power-sources`` from
+the top's floorplan).
 
 Clocks
 ------

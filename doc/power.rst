@@ -107,7 +107,8 @@ pitched to leave the memory buses their M4 to M6 tracks.
      - 0.12 um, 0.072 um between VDD and VSS
      - 2.7 um, first at 2.7 um
      - carries the lanes' current from the rails to M6. It was halved
-       from 5.4 um after the second build's drop map, where the rows
+       from 5.4 um after the two-lane slice's drop map (``runs/ir_maps.rst``),
+       where the rows
        between two M6 straps were the worst
    * - M5, residual memory band
      - vertical straps
@@ -223,7 +224,8 @@ Slice feeding by the top's M7
 
 The two-lane earlier build's slice (95.04 x 120.96 um) was solved with the
 currents of its own map and the M7 straps laid out at several pitches and
-at four phases each. The phase of the die-wide straps over a slice changes
+at four phases each. No make target or committed script repeats this
+study, so its table cannot be rebuilt from the repository. The phase of the die-wide straps over a slice changes
 from one slice column to the next, so the worst phase counts. Figures are
 at 1.25 times its 31.6 mW.
 
@@ -322,7 +324,7 @@ the top at 1.76% VDD and 1.79% VSS at 1.25 times 276.2 mW with that
 build's own 24 bumps a rail. Its chip figure was 2.28% VDD and 2.31% VSS.
 The maps below are from that run, the top's with its 24 bumps a rail. The
 bump rule above gives that die 20 bumps a rail, and the top then reads
-2.09% VDD and 1.50% VSS. The run record has the details.
+2.09% VDD and 1.50% VSS. The details are in ``runs/ir_maps.rst``.
 
 .. image:: images/ir_two_lane_slice_vdd.png
    :width: 49%

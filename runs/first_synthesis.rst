@@ -60,5 +60,8 @@ ceilings (1.5 times the locked 48,000 and 24,000). Flops are 19% of the
 slice's cells and 39% of its cell area, against the plan's 4,700 storage
 flops.
 
+This choice was later reversed: the design moved to ``LANES = 1`` after the
+first full pass (``runs/one_lane.rst``).
+
 An earlier tree of the slice RTL (before ``279a4ab``) gave 40,263 instances at
 two lanes and 28,093 at one.

@@ -34,7 +34,7 @@ is in `signoff/pending`.
 
 
 RTL freeze: the RTL is frozen at commit `c112bf2`. Three changes since,
-each with its reason, are listed under "RTL freeze" in doc/spec.rst: two
+each with its reason, are listed in the specification, section RTL freeze: two
 move simulation checks behind a first reset, and the third sets
 `LANES = 1`, the lane count nearer the planned size. The two-lane builds
 are the earlier builds; their records stay in `runs/` (`slice_route.rst`,
@@ -94,7 +94,7 @@ The flow needs the tools installed on the development machine:
 | tool | use |
 |---|---|
 | `signoff` | the project's sign-off, configured in `signoff/` (`signoff help`) |
-| OpenROAD flow scripts at `/opt/orfs/flow` (`FLOW_HOME`) | floorplan to GDS, with the ASAP7 platform |
+| OpenROAD flow scripts, in the folder that `FLOW_HOME` names (with `platforms/asap7`) | floorplan to GDS, with the ASAP7 platform |
 | `openroad`, `sta`, `yosys` (with its built-in `read_slang`) | synthesis, physical design, timing checks |
 | `verilator`, `iverilog` | testbench, gate-level workload and four-state simulation |
 | Python 3 with NumPy | reference model and scripts |
