@@ -173,4 +173,7 @@ run (``+test=NAME``) or the flow run that covers the case.
        path. Skew and the top-to-slice hold margin are checked at SS and FF.
      - ``make clock-insertion`` at SS and FF on the final netlists (skew
        and insertion, with the arrivals by group against these goals);
-       ``make flat-timing`` at SS and FF in every mode
+       ``make flat-timing`` at SS and FF in every mode. The release run
+       passes both (skew 86.8 ps at SS, 61.3 ps at FF) and misses three of
+       the goals by 3.7 to 4.2 ps, listed in ``signoff/pending``
+       (``runs/top_clock_balance.rst``)

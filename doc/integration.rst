@@ -8,9 +8,9 @@ the chip integrator what the block expects at its boundary and what comes
 with it. The ports and registers themselves are specified in the interface
 note, and the behaviour behind them in the specification.
 
-Figures written ``|TBD:name|`` come from the one-lane build of both levels
-and are filled in from its runs. Each table below names the run or check
-that gives its figures.
+The figures come from the release 1.0 run of both levels
+(``runs/release_1_0.rst``). Each table below names the check that gives
+its figures.
 
 Die and pins
 ------------
@@ -97,37 +97,37 @@ the mean arrival at the registers below, since every stream budget counts
 from it. The hand-off SDC of each corner states that mean and the
 arrivals of its reference register in its header.
 
-.. list-table:: Clock arrivals of the one-lane build (``make clock-insertion``, hand-off SDC headers)
+.. list-table:: Clock arrivals, release run (``make clock-insertion``, hand-off SDC headers)
    :header-rows: 1
 
    * - Figure
      - SS
      - TT
      - FF
-   * - ``clk``, mean arrival at the top's registers
-     - |TBD:clk_mean_ss|
-     - |TBD:clk_mean_tt|
-     - |TBD:clk_mean_ff|
+   * - ``clk``, mean arrival at the registers
+     - |clk_mean_ss|
+     - |clk_mean_tt|
+     - |clk_mean_ff|
    * - ``clk``, reference register, early and late
-     - |TBD:clk_reference_ss|
-     - |TBD:clk_reference_tt|
-     - |TBD:clk_reference_ff|
+     - |clk_reference_ss|
+     - |clk_reference_tt|
+     - |clk_reference_ff|
    * - ``clk``, latest arrival at any sink (limit 595 ps)
-     - |TBD:clk_insertion_ss|
+     - |clk_insertion_ss|
      - not measured
-     - |TBD:clk_insertion_ff|
+     - |clk_insertion_ff|
    * - ``clk``, skew across both levels (limit 100 ps)
-     - |TBD:clk_skew_ss|
+     - |clk_skew_ss|
      - not measured
-     - |TBD:clk_skew_ff|
+     - |clk_skew_ff|
    * - ``ctl_clk``, mean arrival at the registers
-     - |TBD:ctl_clk_mean_ss|
-     - |TBD:ctl_clk_mean_tt|
-     - |TBD:ctl_clk_mean_ff|
+     - |ctl_clk_mean_ss|
+     - |ctl_clk_mean_tt|
+     - |ctl_clk_mean_ff|
    * - ``ctl_clk``, reference register, early and late
-     - |TBD:ctl_clk_reference_ss|
-     - |TBD:ctl_clk_reference_tt|
-     - |TBD:ctl_clk_reference_ff|
+     - |ctl_clk_reference_ss|
+     - |ctl_clk_reference_tt|
+     - |ctl_clk_reference_ff|
 
 The chip-level insertion check runs at SS and FF only. TT lies between
 them.
@@ -291,7 +291,7 @@ Shift runs with ``test_mode`` and ``scan_en`` high and both clocks at
 (``scan_en`` low) is the functional logic, which func times at the
 functional period.
 
-.. list-table:: Scan chains of the one-lane build (``make scan-shift``, final netlists)
+.. list-table:: Scan chains, release run (``make scan-shift``, final netlists)
    :header-rows: 1
 
    * - Chains
@@ -299,16 +299,16 @@ functional period.
      - Flops per chain
    * - 0 to 63, through the slices
      - 64
-     - |TBD:scan_slice_chain_lengths|
+     - |scan_slice_chain_lengths|
    * - 64 to 70, top on ``clk``
      - 7
-     - |TBD:scan_top_clk_chain_lengths|
+     - |scan_top_clk_chain_lengths|
    * - 71, top on ``ctl_clk``
      - 1
-     - |TBD:scan_top_ctl_chain_length|
+     - |scan_top_ctl_chain_length|
    * - longest chain, shift cycles per pattern
      -
-     - |TBD:scan_longest_chain|
+     - |scan_longest_chain|
 
 Power
 -----
@@ -320,27 +320,27 @@ workload's power. It is shared out between the levels, since their drops
 add: 0.6% for the slice and 1.8% for the top at the workload (0.75% and
 2.25% at 1.25 times).
 
-.. list-table:: Power and static IR drop of the one-lane build (``signoff run``, ``make ir-maps``)
+.. list-table:: Power and static IR drop, release run (``signoff run``, ``make ir-maps``)
    :header-rows: 1
 
    * - Figure
      - At the workload
      - At 1.25 times
    * - power of the block
-     - |TBD:power_mw|
-     - |TBD:power_125_mw|
+     - |power_mw|
+     - |power_125_mw|
    * - power of one slice
-     - |TBD:slice_power_mw|
-     - |TBD:slice_power_125_mw|
+     - |slice_power_mw|
+     - |slice_power_125_mw|
    * - drop in a slice, VDD and VSS
-     - |TBD:ir_slice_pct|
-     - |TBD:ir_slice_125_pct|
+     - |ir_slice_pct|
+     - |ir_slice_125_pct|
    * - drop in the top, VDD and VSS
-     - |TBD:ir_top_pct|
-     - |TBD:ir_top_125_pct|
+     - |ir_top_pct|
+     - |ir_top_125_pct|
    * - drop of the chip, VDD and VSS (limit 3% at 1.25 times)
      -
-     - |TBD:ir_chip_125_pct|
+     - |ir_chip_125_pct|
 
 Each level's drop is the larger of sign-off's figure and the project's own
 map, and the chip's is their sum on each rail.
@@ -452,67 +452,58 @@ figure that depends on them is an estimate:
 Open items
 ----------
 
-The block is signed off when sign-off passes at both levels and the
-project's own checks pass. What is not yet met stands in
-``signoff/pending``, a row each with its figure. The rows below are those
-open before the one-lane build. Each is run again on it, and a row whose
-check passes is removed.
+Release 1.0 passes sign-off at both levels, with its release bars, and
+every check of the project's own on the final netlists. Three of the
+design review's clock goals behind the skew limit are missed and stand in
+``signoff/pending`` (key ``clock_goals``). Skew itself is within its limit.
 
-.. list-table:: Open items (``signoff/pending``)
+.. list-table:: Clock goals missed in the release run (``make clock-insertion``)
    :header-rows: 1
 
-   * - Key
-     - Check
-     - Limit
-     - One-lane figure
-   * - ``clock_insertion``
-     - insertion and skew of ``clk`` across both levels at SS and FF
-     - 595 ps, 100 ps
-     - |TBD:pending_clock_insertion|
-   * - ``flat_timing``
-     - setup at SS and hold at SS and FF across both levels, every mode
-     - 0 ps
-     - |TBD:pending_flat_timing|
-   * - ``ir_maps``
-     - the project's own drop maps of both rails at 1.25 times
-     - 0.75% slice, 2.25% top, 3% chip
-     - |TBD:pending_ir_maps|
+   * - Goal
+     - Target
+     - Release run
+   * - span of the top's sinks at SS, memory clock pins included
+     - 30 ps
+     - 34.0 ps (20.4 ps at FF)
+   * - the top's mean against the slices' registers
+     - 10 ps
+     - 13.7 ps ahead at FF (5.6 ps behind at SS)
+   * - span of each slice's sinks at SS, memories included
+     - 25 ps
+     - 29.2 ps (20.6 ps at FF)
 
-Beyond these rows, two things are not covered: insertion and skew at TT,
-and timing with the chip's own drivers and loads.
+Beyond these, two things are not covered: insertion and skew at TT, and
+timing with the chip's own drivers and loads.
 
-.. Figures of the one-lane builds, each with its run. Those not yet measured
-.. wait for a release run that reaches the top's sign-off.
+.. Figures of the release 1.0 run.
 
-.. |TBD:clk_mean_ss| replace:: not yet measured at one lane
-.. |TBD:clk_mean_tt| replace:: not yet measured at one lane
-.. |TBD:clk_mean_ff| replace:: not yet measured at one lane
-.. |TBD:clk_reference_ss| replace:: not yet measured at one lane
-.. |TBD:clk_reference_tt| replace:: not yet measured at one lane
-.. |TBD:clk_reference_ff| replace:: not yet measured at one lane
-.. |TBD:clk_insertion_ss| replace:: up to 508.9 ps (first one-lane build)
-.. |TBD:clk_insertion_ff| replace:: up to 340.6 ps (first one-lane build)
-.. |TBD:clk_skew_ss| replace:: 178.7 ps (first one-lane build; limit 100 ps)
-.. |TBD:clk_skew_ff| replace:: 129.5 ps (first one-lane build; limit 100 ps)
-.. |TBD:ctl_clk_mean_ss| replace:: not yet measured at one lane
-.. |TBD:ctl_clk_mean_tt| replace:: not yet measured at one lane
-.. |TBD:ctl_clk_mean_ff| replace:: not yet measured at one lane
-.. |TBD:ctl_clk_reference_ss| replace:: not yet measured at one lane
-.. |TBD:ctl_clk_reference_tt| replace:: not yet measured at one lane
-.. |TBD:ctl_clk_reference_ff| replace:: not yet measured at one lane
-.. |TBD:scan_slice_chain_lengths| replace:: 8 chains of 691 or 692 flops (release run)
-.. |TBD:scan_top_clk_chain_lengths| replace:: 549 or 550 flops (first one-lane top)
-.. |TBD:scan_top_ctl_chain_length| replace:: 157 flops (first one-lane top)
-.. |TBD:scan_longest_chain| replace:: 692 flops
-.. |TBD:power_mw| replace:: not yet measured at one lane
-.. |TBD:power_125_mw| replace:: not yet measured at one lane
-.. |TBD:slice_power_mw| replace:: 24.9 mW (release run)
-.. |TBD:slice_power_125_mw| replace:: 31.1 mW
-.. |TBD:ir_slice_pct| replace:: 0.33% (release run, sign-off)
-.. |TBD:ir_slice_125_pct| replace:: 0.42%
-.. |TBD:ir_top_pct| replace:: not yet measured at one lane
-.. |TBD:ir_top_125_pct| replace:: not yet measured at one lane
-.. |TBD:ir_chip_125_pct| replace:: not yet measured at one lane
-.. |TBD:pending_clock_insertion| replace:: skew 178.7 ps at SS and 129.5 ps at FF on the first one-lane build; the top's own tree spans 141.2 ps
-.. |TBD:pending_flat_timing| replace:: not yet run on one-lane final netlists; the two-lane build missed by 4.8 ps of setup and 3.8 ps of hold
-.. |TBD:pending_ir_maps| replace:: not yet run on one-lane final databases; the two-lane build read 2.28% VDD and 2.31% VSS for the chip
+.. |clk_mean_ss| replace:: 420.8 ps
+.. |clk_mean_tt| replace:: 316.3 ps
+.. |clk_mean_ff| replace:: 256.6 ps
+.. |clk_reference_ss| replace:: 393.4 ps, 448.2 ps
+.. |clk_reference_tt| replace:: 295.7 ps, 336.8 ps
+.. |clk_reference_ff| replace:: 240.1 ps, 273.2 ps
+.. |clk_insertion_ss| replace:: 462.4 ps
+.. |clk_insertion_ff| replace:: 299.2 ps
+.. |clk_skew_ss| replace:: 86.8 ps
+.. |clk_skew_ff| replace:: 61.3 ps
+.. |ctl_clk_mean_ss| replace:: 156.2 ps
+.. |ctl_clk_mean_tt| replace:: 112.7 ps
+.. |ctl_clk_mean_ff| replace:: 89.4 ps
+.. |ctl_clk_reference_ss| replace:: 146.4 ps, 167.2 ps
+.. |ctl_clk_reference_tt| replace:: 104.7 ps, 120.7 ps
+.. |ctl_clk_reference_ff| replace:: 83.2 ps, 95.7 ps
+.. |scan_slice_chain_lengths| replace:: 691 or 692
+.. |scan_top_clk_chain_lengths| replace:: 549 or 550
+.. |scan_top_ctl_chain_length| replace:: 157
+.. |scan_longest_chain| replace:: 692 flops
+.. |power_mw| replace:: 221.4 mW
+.. |power_125_mw| replace:: 276.8 mW
+.. |slice_power_mw| replace:: 24.9 mW
+.. |slice_power_125_mw| replace:: 31.1 mW
+.. |ir_slice_pct| replace:: 0.333% (sign-off)
+.. |ir_slice_125_pct| replace:: 0.444% VDD, 0.449% VSS
+.. |ir_top_pct| replace:: 1.223% (sign-off)
+.. |ir_top_125_pct| replace:: 1.192% VDD, 1.529% VSS
+.. |ir_chip_125_pct| replace:: 1.636% VDD, 1.978% VSS

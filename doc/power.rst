@@ -71,10 +71,10 @@ the bumps over the slice rows.
      - Mean current a bump
      - Highest current a bump
    * - one lane (``make ir-maps``)
-     - |TBD:top_counted_mw|
+     - |top_counted_mw|
      - 18 VDD, 17 VSS
-     - |TBD:bump_mean_ma|
-     - |TBD:bump_max_ma|
+     - |bump_mean_ma|
+     - |bump_max_ma|
    * - two-lane earlier build, 415.15 x 296.46 um die
      - 345.3 mW
      - 20 VDD, 20 VSS
@@ -273,7 +273,9 @@ slice, as the band over the memory must be, feed all eight copies alike.
 Results
 -------
 
-One lane, ``make ir-maps`` on the final databases of both levels:
+One lane, ``make ir-maps`` on the final databases of both levels in the
+release 1.0 run. The own map's power is the gate-level workload on the final
+netlist with the memories at their floors, times 1.25.
 
 .. list-table::
    :header-rows: 1
@@ -285,16 +287,16 @@ One lane, ``make ir-maps`` on the final databases of both levels:
      - Sign-off at 1.25 times, VDD and VSS
      - Share
    * - slice
-     - |TBD:slice_counted_mw|
-     - |TBD:slice_own_vdd|
-     - |TBD:slice_own_vss|
-     - |TBD:slice_signoff|
+     - |slice_counted_mw|
+     - |slice_own_vdd|
+     - |slice_own_vss|
+     - |slice_signoff|
      - 0.75%
    * - top
-     - |TBD:top_counted_mw|
-     - |TBD:top_own_vdd|
-     - |TBD:top_own_vss|
-     - |TBD:top_signoff|
+     - |top_counted_mw|
+     - |top_own_vdd|
+     - |top_own_vss|
+     - |top_signoff|
      - 2.25%
 
 .. list-table::
@@ -306,17 +308,17 @@ One lane, ``make ir-maps`` on the final databases of both levels:
      - Chip
      - Limit
    * - VDD
-     - |TBD:slice_vdd|
-     - |TBD:top_vdd|
-     - |TBD:chip_vdd|
+     - |slice_vdd|
+     - |top_vdd|
+     - |chip_vdd|
      - 3.0%
    * - VSS
-     - |TBD:slice_vss|
-     - |TBD:top_vss|
-     - |TBD:chip_vss|
+     - |slice_vss|
+     - |top_vss|
+     - |chip_vss|
      - 3.0%
 
-|TBD:ir_slice_vdd| |TBD:ir_slice_vss| |TBD:ir_top_vdd| |TBD:ir_top_vss|
+|ir_slice_vdd| |ir_slice_vss| |ir_top_vdd| |ir_top_vss|
 
 The two-lane earlier build (third slice, fourth top), run with this method,
 read the slice at 0.47% VDD and 0.52% VSS at 1.25 times its 31.6 mW, and
@@ -345,26 +347,29 @@ Not covered
 * Dynamic drop and current density are not analysed. Sign-off writes each
   segment's current, which no check of the project reads yet.
 
-.. One-lane figures, each with its run. Those not yet measured wait for a
-.. release run that reaches the drop maps.
+.. Figures of the release 1.0 run (make ir-maps, runs/release_1_0.rst).
 
-.. |TBD:bump_max_ma| replace:: not yet measured
-.. |TBD:bump_mean_ma| replace:: not yet measured
-.. |TBD:chip_vdd| replace:: not yet measured
-.. |TBD:chip_vss| replace:: not yet measured
-.. |TBD:ir_slice_vdd| replace:: not yet measured
-.. |TBD:ir_slice_vss| replace:: not yet measured
-.. |TBD:ir_top_vdd| replace:: not yet measured
-.. |TBD:ir_top_vss| replace:: not yet measured
-.. |TBD:slice_counted_mw| replace:: not yet measured
-.. |TBD:slice_own_vdd| replace:: not yet measured
-.. |TBD:slice_own_vss| replace:: not yet measured
-.. |TBD:slice_signoff| replace:: 0.33% at the workload, 0.42% at 1.25 times (release run)
-.. |TBD:slice_vdd| replace:: not yet measured
-.. |TBD:slice_vss| replace:: not yet measured
-.. |TBD:top_counted_mw| replace:: not yet measured
-.. |TBD:top_own_vdd| replace:: not yet measured
-.. |TBD:top_own_vss| replace:: not yet measured
-.. |TBD:top_signoff| replace:: not yet measured
-.. |TBD:top_vdd| replace:: not yet measured
-.. |TBD:top_vss| replace:: not yet measured
+.. |bump_max_ma| replace:: 27.9 mA VDD, 33.9 mA VSS
+.. |bump_mean_ma| replace:: 22.3 mA VDD, 23.6 mA VSS
+.. |chip_vdd| replace:: 1.636%
+.. |chip_vss| replace:: 1.978%
+.. |ir_slice_vdd| image:: images/ir_slice_vdd.png
+   :width: 49%
+.. |ir_slice_vss| image:: images/ir_slice_vss.png
+   :width: 49%
+.. |ir_top_vdd| image:: images/ir_top_vdd.png
+   :width: 49%
+.. |ir_top_vss| image:: images/ir_top_vss.png
+   :width: 49%
+.. |slice_counted_mw| replace:: 31.6 mW (25.3 mW of gate-level workload power)
+.. |slice_own_vdd| replace:: 0.444%
+.. |slice_own_vss| replace:: 0.449%
+.. |slice_signoff| replace:: 0.416% and 0.404% (0.333% at the workload)
+.. |slice_vdd| replace:: 0.444%
+.. |slice_vss| replace:: 0.449%
+.. |top_counted_mw| replace:: 280.7 mW (224.5 mW of gate-level workload power)
+.. |top_own_vdd| replace:: 1.155%
+.. |top_own_vss| replace:: 1.474%
+.. |top_signoff| replace:: 1.192% and 1.529% (1.223% at the workload)
+.. |top_vdd| replace:: 1.192%
+.. |top_vss| replace:: 1.529%

@@ -795,8 +795,9 @@ floorplanned, placed and routed on the routed slice's views.
    * - clock tree
      - tree builder, early leaves padded into a 16 ps window, SDC read
        again, scan enable buffered, timing repaired
-     - H-tree to the slice pins by script, tree builder below it, top
-       registers centred on the slices
+     - H-tree to the slice pins by script, tree builder below it,
+       branches moved onto their loads, leaves padded into a 20 ps
+       window, top registers centred on the slices
    * - routing
      - M2 to M6, 10 ps setup margin at global route, antenna repair
      - M2 to M7, only M7 over the slices, clock nets on M5 to M7
@@ -843,21 +844,25 @@ take twice the default spacing on every layer but the default width, and
 every clock net of the top is routed on M5 to M7, so each horizontal run of
 the H-tree lies on M6 in both halves. The net that feeds the root also
 feeds a head buffer at the centroid of all top registers, and the tree
-builder builds one tree below it. Each spine memory gets a buffer of its
-own beside it (the leaf's cell), fed from the net that feeds the register
+builder builds one tree below it. The builder lays its branch points on an
+even grid, while the top's registers crowd at the stream buffers, so every
+inner buffer of that tree whose loads' centroid lies more than 20 um away
+is moved onto it, the deepest first. Each memory clock pin gets a
+``BUFx16f`` of its own beside it, fed from the net that feeds the register
 leaf buffer nearest to it. A register clock pin more than 50 um from the
 buffer that drives it also gets a buffer of its own, midway between the
-two.
+two. A branch whose every leaf arrives more than 25 ps after the median
+leaf is fed from its parent's input, skipping one buffer.
 
 Skew is bounded on the range of every group of sinks, not on its mean. With
 5% derates on about 500 ps of insertion the derates alone take about 50 ps
 of the 100 ps, so every sink's nominal arrival must lie within about 45 ps
-of every other at SS. Two steps after the tree builder serve that:
+of every other at SS. Two more steps after the tree builder serve that:
 
-* Leaf padding, in the slice only (``flow/common/clock_pad.tcl``). A leaf
-  is a clock net that drives only registers and memory clock pins. Every
-  leaf whose first sink arrives more than 16 ps before the latest sink at
-  SS gets
+* Leaf padding (``flow/common/clock_pad.tcl``). A leaf is a clock net
+  that drives only registers and memory clock pins. Every leaf whose first
+  sink arrives more than 16 ps (slice) or 20 ps (top) before the latest
+  sink at SS gets
   buffers ahead of its driver, as many as bring it into the window without
   passing the latest sink. The padding buffers are LVT buffers like the
   tree's own (``BUFx2``, or ``BUFx4`` and ``BUFx12`` where the weaker one
@@ -868,13 +873,15 @@ of every other at SS. Two steps after the tree builder serve that:
   to the slices' registers, whose arrival is the slice pin's plus the
   slice's own insertion from its Liberty. Where the top is early, stages of
   ``BUFx4`` go ahead of its head; where the slices are early, stages of the
-  trunk's own ``BUFx16f_ASAP7_75t_SL`` go ahead of the H-tree root.
+  trunk's own ``BUFx16f_ASAP7_75t_SL`` go ahead of the H-tree root. The
+  head's own size, ``BUFx4`` to ``BUFx16f``, then trims what is left.
 
-Both steps run after the tree on placement estimates. The global routes
-then moved the first one-lane top's registers 12 ps later and its slices'
-registers 6 ps earlier than the estimates had, so the top is centred 18 ps
-ahead of the slices (``CLOCK_CENTRE_OFFSET``). Centring once more on the
-global routes stopped the router twice (``runs/one_lane.rst``).
+Both steps run after the tree on placement estimates. A top centred 12.1 ps
+ahead of the slices on estimates came 32.1 ps ahead once routed, so the top
+is aimed 20 ps behind the slices (``CLOCK_CENTRE_OFFSET`` = -20), and the
+release run's top came 5.6 ps behind them at SS
+(``runs/top_clock_balance.rst``). Centring once more on the global routes
+stopped the router twice (``runs/one_lane.rst``).
 
 Repair aims inside Liberty's slew limit, by 50% at the top and 30% in the
 slice. The top's long runs from the south edge to the spine lie on M5 in

@@ -44,3 +44,8 @@ top1_grt_centre_crash,2026-12-26,cdd_top,global route (signal 11),,,,,,,,,one_la
 top1_route,2026-12-26,cdd_top,final,8.2,0,-3.8,0,0,,,32472,one_lane.rst
 release_slice,2026-12-26,cdd_slice,final,42.7,0,5.2,0,0,4691,70.6,32979,release_1_0.rst
 release_top_grt,2026-12-26,cdd_top,global route,-8.2,-8.2,,0,,,,,release_1_0.rst
+release_top,2026-12-26,cdd_top,final,9.7,0,7.3,0,0,4459,77.8,31864,release_1_0.rst
+top_clock_trial1,2026-12-26,cdd_top,final (flow report),10.0,0,,0,0,,,,top_clock_balance.rst
+top_clock_trial2,2026-12-26,cdd_top,final (flow report),12.5,0,,0,0,,,,top_clock_balance.rst
+release2_slice,2026-12-26,cdd_slice,final,42.7,0,5.2,0,0,4691,70.6,32979,release_1_0.rst
+release2_top,2026-12-26,cdd_top,final,12.5,0,7.4,0,0,4461,77.9,31958,release_1_0.rst

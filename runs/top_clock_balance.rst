@@ -111,6 +111,54 @@ A second trial at the clock-tree stage, with the head trim and the new aim,
 put the top 22.6 ps behind the slices on estimates (one stage at the head,
 head ``BUFx4``).
 
+Release run
+-----------
+
+The release run of ``0dc18bb`` built the same tree as the second trial (the
+same log lines) and passed ``make clock-insertion`` at both corners:
+
+.. code-block:: text
+
+   CLOCK clk ss: 48155 sinks, insertion 426.8 to 462.4 ps late, 366.3 ps early minimum
+   CLOCK clk ss: skew 86.8 ps, 96.0 ps before the shared trunk to clk_entry_2/Y is credited
+   GOAL clk ss: top sinks span 34.0 ps (registers and memory clock pins), goal 30 ps: MISS
+   GOAL clk ss: top sinks' mean 448.3 ps, slice registers' mean 442.8 ps, 5.6 ps apart, goal 10 ps: PASS
+   CLOCK clk ff: 48155 sinks, insertion 263.7 to 299.2 ps late, 231.7 ps early minimum
+   CLOCK clk ff: skew 61.3 ps, 67.5 ps before the shared trunk to clk_entry_2/Y is credited
+   GOAL clk ff: top sinks span 20.4 ps (registers and memory clock pins), goal 30 ps: PASS
+   GOAL clk ff: top sinks' mean 273.1 ps, slice registers' mean 286.8 ps, 13.7 ps apart, goal 10 ps: MISS
+
+.. list-table:: Release run, clk late arrivals by group (ps)
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - FF
+   * - slice registers (44,264)
+     - 426.8 to 461.0
+     - 274.0 to 299.2
+   * - top registers (3,856)
+     - 428.4 to 462.4
+     - 263.7 to 284.0
+   * - top memory clock pins (3)
+     - 454.4 to 460.3
+     - 275.4 to 277.8
+   * - H-tree leaf outputs (4)
+     - 166.1 to 168.3
+     - 117.0 to 118.8
+
+Flat timing passed in every mode at both corners (setup +12.5 ps at SS,
+hold +5.2 ps at FF), where the run of ``ace24d0`` had missed setup by
+23.5 ps at SS on 64 endpoints.
+
+Three goals stay missed, by 3.7 to 4.2 ps, and are listed in
+``signoff/pending``. The top's spread grew from 28.7 ps on the first trial
+to 34.0 ps. The two differ in the head's stage and size and in the aim, and
+the growth was not traced further. At FF the top lands 13.7
+ps ahead of the slices while it is 5.6 ps behind at SS, so the padded top
+tree and the slices' trees do not scale alike between the corners. The
+slices were not touched.
+
 The slices' own spread stays over its 25 ps goal (29.2 ps a slice with the
 memories, at SS, on the trial). The slice's padding window (16 ps on
 estimates) was not changed, since the slice had already passed sign-off in
