@@ -161,9 +161,9 @@ Figures
    * - die
      - 85.32 x 106.92 um
      - 375.84 x 268.38 um, 100,868 um2
-   * - router and deck violations
-     - 0, 0
-     - 0, 0
+   * - router violations, judged deck markers
+     - 0, 0 (deck on 36 of 99 windows)
+     - 0, 0 (deck on 206 of 1,026 windows)
    * - gate-level simulation
      - 24 of 24
      - 24 of 24

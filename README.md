@@ -50,7 +50,7 @@ the row names another run.
 | Sweep throughput | 768 cycles a symbol | 768 (384 at two lanes by `make lanes2`) | sign-off bench |
 | Setup and hold, slice | >= 0 in every mode and corner | setup +42.7 ps (SS); hold +5.2 ps (FF), +17.5 ps (SS) | sign-off `slack` |
 | Setup and hold, top | >= 0 in every mode and corner | setup +12.5 ps (SS); hold +7.4 ps (FF), +23.8 ps (SS) | sign-off `slack` |
-| Routing and DRC | no violation | 0 router violations and 0 deck markers at both levels | sign-off `routing`, `drc` |
+| Routing and DRC | no violation | 0 router violations at both levels; the DRC deck passes on the windows that sign-off drew (36 of 99 in the slice, 206 of 1,026 in the top), with the rules that stock blocks break too not judged | sign-off `routing`, `drc` |
 | Electrical | Liberty's slew and load | pass at both levels | sign-off `electrical` |
 | Slice cells | 25,883 planned | 26,175 at synthesis, 32,979 placed | sign-off `size` |
 | Top cells | 26,150 planned | 25,962 at synthesis, 31,958 placed | sign-off `size` |
