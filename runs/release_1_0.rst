@@ -221,3 +221,11 @@ What was not run
 Insertion and skew at TT, and timing with the chip's own drivers and loads
 at the ports, are not checked. The memories' timing and power are the
 kit's estimates.
+
+CI
+--
+
+``.ci/run`` passed on a fresh clone of ``0dc18bb`` in 2,072 s with
+``NUM_CORES=3``, beside the release build, and on a fresh clone of
+``c4243fd`` (the release commit with its records and notes) in 1,435 s at
+the default six threads on an otherwise idle machine.

@@ -114,9 +114,11 @@ both levels, the early constraint checks, the slice through global
 placement and its clock-tree abstract, the floorplan and scan target check
 (with the die, channels and aspect), the tests of the project's own checks
 and of the hand-off check, the four-state reset check and the SLVT share.
-A fresh clone of the release commit `0dc18bb` took 34 min 32 s with
-`NUM_CORES=3`, on a machine that was also running the release build. Build outputs go under `build/`, which
-may be a link to a scratch disk.
+A fresh clone of `c4243fd` (the release commit with its records) took
+23 min 55 s at the default six threads on an otherwise idle machine, and
+one of the release commit `0dc18bb` 34 min 32 s with `NUM_CORES=3` beside
+the release build. Build outputs go under `build/`, which may be a link to
+a scratch disk.
 
 ## Sign-off
 
