@@ -284,6 +284,72 @@ signoff:
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
+# RELEASE 1.1: USER MASK BY ECO
+# The RTL and bench changes are patches in eco/, applied to a copy of rtl/
+# and tb/. Release 1.0's RTL, scripts and stages stay as they are, and the
+# ECO's results go to the flow variant eco of the top's build.
+ECO_SRC := $(BUILD)/eco/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/cdd_top_eco/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/cdd_top \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) LANES=$(LANES) FLOW_VARIANT=eco \
+  SDC_FILE=$(CURDIR)/$(SDC_cdd_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(2) $(1)
+eco_results := $(BUILD)/cdd_top/results/asap7/cdd_top/eco
+
+$(BUILD)/eco/stamps/src.hash: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) $(RTL) $(sort $(wildcard tb/*.sv tb/*/*.sv))
+
+$(BUILD)/eco/stamps/src.done: $(BUILD)/eco/stamps/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	touch $@
+
+# Synthesis of the patched RTL with release 1.0's script and settings. Its
+# netlist is the source of the ECO's new logic and sign-off's equivalence
+# reference.
+$(BUILD)/eco/stamps/synth.hash: FORCE
+	@$(STAMP) $@ flow/common/synth.tcl flow/cdd_top_eco/config.mk --section flow/cdd_top/config.mk: \
+	  --section flow/cdd_top/config.mk:LIBRARIES --section flow/cdd_top/config.mk:SYNTHESIS \
+	  --value "LANES=$(LANES)" --value "$(DONT_USE_CELLS)"
+
+$(BUILD)/eco/stamps/synth.done: $(BUILD)/eco/stamps/src.done $(BUILD)/eco/stamps/synth.hash \
+    $(BUILD)/cdd_slice/stamps/views.done
+	$(call eco_orfs,do-yosys)
+	touch $@
+
+# The functional patch: the logic of every register whose next state changed
+# or that is new, copied from the patched netlist into the routed release 1.0
+# top, reusing its nets where ABC proves them equal. The new cells are left
+# unplaced, and the new flops without clock and scan connections.
+ECO_LIBERTY = $(sort $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
+  $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,L R SL,$(group)_$(vt)VT_SS_nldm_*)))))
+ECO_MACRO_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
+  fakeram7_128x64.lib fakeregfile_128x64.lib fakeram_256x64.lib) $(VIEWS_slice)/cdd_slice_slow.lib
+
+$(BUILD)/eco/stamps/patch.hash: FORCE
+	@$(STAMP) $@ flow/cdd_top_eco/patch_netlist.py flow/cdd_top_eco/patch_apply.py
+
+$(BUILD)/eco/stamps/patch.done: $(BUILD)/eco/stamps/synth.done $(BUILD)/cdd_top/stamps/final.done \
+    $(BUILD)/eco/stamps/patch.hash
+	openroad -python -exit flow/cdd_top_eco/patch_apply.py --dump-nets \
+	  $(call results,cdd_top)/6_final.odb $(eco_results)/eco_start_nets.txt
+	$(PYTHON) flow/cdd_top_eco/patch_netlist.py --before $(call results,cdd_top)/6_final.v \
+	  --after $(eco_results)/1_2_yosys.v --liberty $(ECO_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) \
+	  --db-nets $(eco_results)/eco_start_nets.txt --hold scan_en=0 test_mode=0 \
+	  --ignore-outputs 'scan_out*' --out $(eco_results)/eco_patch.json | tee $(eco_results)/eco_patch.log
+	openroad -python -exit flow/cdd_top_eco/patch_apply.py $(call results,cdd_top)/6_final.odb \
+	  $(eco_results)/eco_patch.json $(eco_results)/eco_patch.odb $(eco_results)/eco_flops.txt \
+	  | tee -a $(eco_results)/eco_patch.log
+	cp $(call results,cdd_top)/6_final.sdc $(eco_results)/eco_patch.sdc
+	touch $@
+
+.PHONY: eco-src eco-synth eco-patch
+eco-src: $(BUILD)/eco/stamps/src.done
+eco-synth: $(BUILD)/eco/stamps/synth.done
+eco-patch: $(BUILD)/eco/stamps/patch.done
+
 # HAND-OFF VIEWS
 include flow/common/handoff.mk
 
