@@ -224,16 +224,21 @@ images: doc/images/slice_placed.png doc/images/top_placed.png doc/images/slice_r
 # CI
 # The slice through global placement with its placement checks, then the
 # sign-off command's lock, design, bench and early checks on both levels, and
-# the floorplan and scan targets with their tests. The top's early check
+# the floorplan and scan targets with their tests. Coverage and mutants run on
+# the top of release 1.1 (the patched RTL), and the frozen top of release 1.0
+# keeps its bench. The top's early check
 # reads the slice's timing views, so the slice is taken on to its abstract.
 .PHONY: ci-place ci
 ci-place: checks-cdd_slice
 
-ci: ci-place synth-top abstract-slice
+ci: ci-place synth-top abstract-slice eco-synth
 	signoff run signoff/cdd_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
-	signoff run signoff/cdd_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
+	signoff run signoff/cdd_top.toml --only lock,design,bench -j $(NUM_CORES)
+	signoff run signoff/cdd_top_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 	signoff run signoff/cdd_slice.toml --early $(call results,cdd_slice)/3_3_place_gp.odb
 	signoff run signoff/cdd_top.toml --early $(BUILD)/cdd_top/cdd_top.synth.v \
+	  -D slice_views=$(call results,cdd_slice)
+	signoff run signoff/cdd_top_eco.toml --early $(eco_results)/1_2_yosys.v \
 	  -D slice_views=$(call results,cdd_slice)
 	$(PYTHON) scripts/check_targets.py --odb $(call results,cdd_slice)/3_3_place_gp.odb \
 	  --settings flow/cdd_slice/config.mk --top-settings flow/cdd_top/config.mk
@@ -241,10 +246,12 @@ ci: ci-place synth-top abstract-slice
 	$(MAKE) --no-print-directory xcheck slvt
 
 # SIGN-OFF
-# Both levels from the RTL to GDS, the slice's views, the sign-off command on
-# the slice and then the top, and the project's own checks on the result.
-# Every part runs, and the target fails if any part failed.
-.PHONY: final-top handoff signoff signoff-slice signoff-top own-checks
+# Release 1.1: both levels from the RTL to GDS as release 1.0, the ECO on the
+# routed top, the slice's views, the sign-off command on the slice and the
+# ECO'd top, and the project's own checks and hand-off views on the ECO'd
+# top. Every part runs, and the target fails if any part failed.
+# signoff-top still signs off release 1.0's top.
+.PHONY: final-top handoff signoff signoff-slice signoff-top signoff-top-eco own-checks
 final-top: $(BUILD)/cdd_top/stamps/final.done
 
 signoff-slice: $(BUILD)/cdd_slice/stamps/views.done
@@ -253,35 +260,39 @@ signoff-slice: $(BUILD)/cdd_slice/stamps/views.done
 signoff-top: $(BUILD)/cdd_top/stamps/final.done
 	signoff run signoff/cdd_top.toml -j $(NUM_CORES)
 
+signoff-top-eco: $(BUILD)/eco/stamps/final.done
+	signoff run signoff/cdd_top_eco.toml -j $(NUM_CORES)
+
 OWN_CHECKS := scan-shift xcheck-final slvt flat-timing clock-insertion ir-maps mbist-netlist
+RELEASE_TOP := TOP_VARIANT=eco IR_DIR=build/ir_eco
 
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check $(RELEASE_TOP) || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-# The slice's sign-off run goes beside the top's build, and the top's beside
-# the own checks that do not read it; the IR maps take sign-off's power from
-# its report, so they come last. Each side logs to build/LOG.log.
+# The slice's sign-off run goes beside the top's build and ECO, and the ECO'd
+# top's beside the own checks that do not read it; the IR maps take sign-off's
+# power from its report, so they come last. Each side logs to build/LOG.log.
 OWN_CHECKS_BESIDE := $(filter-out ir-maps,$(OWN_CHECKS))
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views-slice || exit 1; \
 	$(MAKE) --no-print-directory signoff-slice > $(BUILD)/signoff_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) --no-print-directory final-top || status=1; \
+	$(MAKE) --no-print-directory eco-final || status=1; \
 	wait $$slice || { echo "SIGNOFF FAIL: signoff-slice"; status=1; }; \
 	tail -n 40 $(BUILD)/signoff_slice.log; \
-	$(MAKE) --no-print-directory signoff-top > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory signoff-top-eco > $(BUILD)/signoff_top_eco.log 2>&1 & top=$$!; \
 	for check in $(OWN_CHECKS_BESIDE); do \
-	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check $(RELEASE_TOP) || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
-	wait $$top || { echo "SIGNOFF FAIL: signoff-top"; status=1; }; \
-	tail -n 40 $(BUILD)/signoff_top.log; \
-	$(MAKE) --no-print-directory ir-maps || { echo "OWN CHECK FAIL: ir-maps"; status=1; }; \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	wait $$top || { echo "SIGNOFF FAIL: signoff-top-eco"; status=1; }; \
+	tail -n 40 $(BUILD)/signoff_top_eco.log; \
+	$(MAKE) --no-print-directory ir-maps $(RELEASE_TOP) || { echo "OWN CHECK FAIL: ir-maps"; status=1; }; \
+	$(MAKE) --no-print-directory handoff $(RELEASE_TOP) || status=1; \
 	exit $$status
 
 # RELEASE 1.1: USER MASK BY ECO
@@ -314,8 +325,7 @@ $(BUILD)/eco/stamps/synth.hash: FORCE
 	  --section flow/cdd_top/config.mk:LIBRARIES --section flow/cdd_top/config.mk:SYNTHESIS \
 	  --value "LANES=$(LANES)" --value "$(DONT_USE_CELLS)"
 
-$(BUILD)/eco/stamps/synth.done: $(BUILD)/eco/stamps/src.done $(BUILD)/eco/stamps/synth.hash \
-    $(BUILD)/cdd_slice/stamps/views.done
+$(BUILD)/eco/stamps/synth.done: $(BUILD)/eco/stamps/src.done $(BUILD)/eco/stamps/synth.hash
 	$(call eco_orfs,do-yosys)
 	touch $@
 

@@ -6,7 +6,10 @@ CHECKS_THREADS ?= 2
 
 export FLOW_HOME
 
-checks_results = build/$(1)/results/asap7/$(1)/base
+# TOP_VARIANT=eco points every check at the ECO'd top of release 1.1.
+TOP_VARIANT ?= base
+checks_results = build/$(1)/results/asap7/$(1)/$(if $(filter cdd_top,$(1)),$(TOP_VARIANT),base)
+checks_top_reports = build/cdd_top/reports/asap7/cdd_top/$(TOP_VARIANT)
 checks_netlist = $(firstword $(wildcard $(call checks_results,$(1))/6_final.v) \
   $(call checks_results,$(1))/1_2_yosys.v)
 
@@ -37,7 +40,11 @@ SCAN_LEVELS ?= slice top
 scan-shift:
 	@status=0; \
 	for level in $(SCAN_LEVELS); do \
-	  bash scripts/scan_shift.sh --level $$level --out $(CHECKS_DIR)/scan_shift/$$level || status=1; \
+	  top_args=; \
+	  if [ $$level = top ] && [ $(TOP_VARIANT) != base ]; then \
+	    top_args="--odb $(call checks_results,cdd_top)/6_final.odb --chains $(checks_top_reports)/scan_chains.txt"; \
+	  fi; \
+	  bash scripts/scan_shift.sh --level $$level --out $(CHECKS_DIR)/scan_shift/$$level $$top_args || status=1; \
 	done; \
 	exit $$status
 
@@ -53,6 +60,7 @@ mbist-netlist:
 # One OpenSTA session for each mode and corner, on both levels' routed
 # netlists and parasitics.
 FLAT_MODES ?= func shift mbist
+checks_top_files = TOP_NETLIST=$(call checks_results,cdd_top)/6_final.v TOP_SPEF=$(call checks_results,cdd_top)/6_final.spef
 FLAT_CORNERS ?= ss ff
 
 flat-timing:
@@ -61,7 +69,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(CHECKS_DIR)/flat_timing/$$mode.$$corner.log; \
-	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/flat_timing \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/flat_timing $(checks_top_files) \
 	      $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl \
 	      > $$log 2>&1 || status=1; \
 	    grep '^FLAT' $$log || echo "FLAT FAIL: $$mode at $$corner gave no verdict, see $$log"; \
@@ -84,6 +92,7 @@ clock-insertion:
 	for corner in $(CLOCK_CORNERS); do \
 	  log=$(call clock_log,$$corner); \
 	  CHECK_LEVEL=$(CLOCK_LEVEL) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/clock_insertion \
+	    $(checks_top_files) \
 	    $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_insertion.tcl \
 	    > $$log 2>&1 || status=1; \
 	  grep -E '^(CLOCK|FLAT|GROUP|GOAL)' $$log || echo "CLOCK FAIL: $$corner gave no verdict, see $$log"; \
