@@ -10,6 +10,7 @@ export FLOW_HOME
 TOP_VARIANT ?= base
 checks_results = build/$(1)/results/asap7/$(1)/$(if $(filter cdd_top,$(1)),$(TOP_VARIANT),base)
 checks_top_reports = build/cdd_top/reports/asap7/cdd_top/$(TOP_VARIANT)
+checks_rtl = $(if $(filter eco,$(TOP_VARIANT)),build/eco/src/rtl,rtl)
 checks_netlist = $(firstword $(wildcard $(call checks_results,$(1))/6_final.v) \
   $(call checks_results,$(1))/1_2_yosys.v)
 
@@ -24,7 +25,7 @@ xcheck:
 	bash scripts/xcheck.sh --out $(CHECKS_DIR)/xcheck $(XCHECK_NETLISTS)
 
 xcheck-final:
-	bash scripts/xcheck.sh --out $(CHECKS_DIR)/xcheck_final \
+	bash scripts/xcheck.sh --out $(CHECKS_DIR)/xcheck_final --rtl $(checks_rtl) \
 	  $(call checks_results,cdd_top)/6_final.v $(call checks_results,cdd_slice)/6_final.v
 
 # SLVT SHARE
@@ -53,7 +54,7 @@ scan-shift:
 MBIST_NETLISTS ?= $(call checks_results,cdd_top)/6_final.v $(call checks_results,cdd_slice)/6_final.v
 
 mbist-netlist:
-	bash scripts/mbist_netlist.sh --out $(CHECKS_DIR)/mbist_netlist \
+	bash scripts/mbist_netlist.sh --out $(CHECKS_DIR)/mbist_netlist --package $(checks_rtl)/cdd_pkg.sv \
 	  $(MBIST_NETLISTS)
 
 # FLAT TIMING

@@ -40,7 +40,7 @@ $(IR_DIR)/workload_slice/slice.saif: $(IR_SLICE_NETLIST) $(IR_BENCH)
 	  $(IR_SLICE_NETLIST)
 
 $(IR_DIR)/workload_top/top.saif: $(IR_SLICE_NETLIST) $(IR_TOP_NETLIST) $(IR_BENCH)
-	scripts/ir_workload.sh --level top --out $(@D) --lanes $(LANES) --threads $(IR_THREADS) \
+	IR_SOURCE=$(if $(filter eco,$(TOP_VARIANT)),build/eco/src,.) scripts/ir_workload.sh --level top --out $(@D) --lanes $(LANES) --threads $(IR_THREADS) \
 	  $(IR_SLICE_NETLIST) $(IR_TOP_NETLIST)
 
 # STATIC DROP
