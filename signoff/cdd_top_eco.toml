@@ -16,17 +16,18 @@ odb = "$eco/6_final.odb"
 gds = "$eco/6_final.gds"
 
 # MODES
+# Release 1.0's constraints with the user mask's crossings.
 [[mode]]
 name = "func"
-sdc = ["flow/cdd_top/func.sdc"]
+sdc = ["flow/cdd_top/func.sdc", "flow/cdd_top_eco/user_mask.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/cdd_top/shift.sdc"]
+sdc = ["flow/cdd_top/shift.sdc", "flow/cdd_top_eco/user_mask.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["flow/cdd_top/mbist.sdc"]
+sdc = ["flow/cdd_top/mbist.sdc", "flow/cdd_top_eco/user_mask.sdc"]
 
 # MEMORIES
 [[macro]]

@@ -61,7 +61,8 @@ mbist-netlist:
 # One OpenSTA session for each mode and corner, on both levels' routed
 # netlists and parasitics.
 FLAT_MODES ?= func shift mbist
-checks_top_files = TOP_NETLIST=$(call checks_results,cdd_top)/6_final.v TOP_SPEF=$(call checks_results,cdd_top)/6_final.spef
+checks_top_files = TOP_NETLIST=$(call checks_results,cdd_top)/6_final.v TOP_SPEF=$(call checks_results,cdd_top)/6_final.spef \
+  CHECK_EXTRA_SDC=$(if $(filter eco,$(TOP_VARIANT)),flow/cdd_top_eco/user_mask.sdc)
 FLAT_CORNERS ?= ss ff
 
 flat-timing:
