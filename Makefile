@@ -339,7 +339,7 @@ ECO_MACRO_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
   fakeram7_128x64.lib fakeregfile_128x64.lib fakeram_256x64.lib) $(VIEWS_slice)/cdd_slice_slow.lib
 
 $(BUILD)/eco/stamps/patch.hash: FORCE
-	@$(STAMP) $@ flow/cdd_top_eco/patch_netlist.py flow/cdd_top_eco/patch_apply.py
+	@$(STAMP) $@ flow/cdd_top_eco/patch_netlist.py flow/cdd_top_eco/patch_apply.py flow/cdd_top_eco/user_mask.sdc
 
 $(BUILD)/eco/stamps/patch.done: $(BUILD)/eco/stamps/synth.done $(BUILD)/cdd_top/stamps/final.done \
     $(BUILD)/eco/stamps/patch.hash
@@ -352,7 +352,7 @@ $(BUILD)/eco/stamps/patch.done: $(BUILD)/eco/stamps/synth.done $(BUILD)/cdd_top/
 	openroad -python -exit flow/cdd_top_eco/patch_apply.py $(call results,cdd_top)/6_final.odb \
 	  $(eco_results)/eco_patch.json $(eco_results)/eco_patch.odb $(eco_results)/eco_flops.txt \
 	  | tee -a $(eco_results)/eco_patch.log
-	cp $(call results,cdd_top)/6_final.sdc $(eco_results)/eco_patch.sdc
+	cat $(call results,cdd_top)/6_final.sdc flow/cdd_top_eco/user_mask.sdc > $(eco_results)/eco_patch.sdc
 	touch $@
 
 .PHONY: eco-src eco-synth eco-patch
