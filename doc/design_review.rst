@@ -6,8 +6,15 @@ operation, in limits and mode changes, and in budgets. A second reading of
 the plan added the cases R11 to R15. The revision after the first full
 pass (one lane, outline, power split, clock and flat timing) was reviewed
 once more against the measured two-lane builds, which added R16 to R18.
-Every fix below is in the specification. The last column names the bench
-run (``+test=NAME``) or the flow run that covers the case.
+The release 1.1 revision (user mask by a functional ECO on the routed top)
+was reviewed against the requirements, the plan and the interface,
+specification and RTL of release 1.0, which added R19 to R22. That review
+also worked through the arithmetic with a zero mantissa, the unchanged
+768-cycle sweep, the reset and BIST cases and the qualified crossing of the
+mask, and found them sound. Every fix below is in the specification. The
+last column names the bench run (``+test=NAME``) or the flow run that
+covers the case. The bench runs of R19 and R22 belong to the patched bench
+(``make eco-src``).
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +184,56 @@ run (``+test=NAME``) or the flow run that covers the case.
        passes both (skew 86.8 ps at SS, 61.3 ps at FF) and misses three of
        the goals by 3.7 to 4.2 ps, listed in ``signoff/pending``
        (``runs/top_clock_balance.rst``)
+   * - R19
+     - Back-to-back symbols, RB n with mask 0x7F and 0xFF written for RB
+       n+1. The bank pair switches 48 cycles after the last window of RB
+       n's last symbol issues, before the norm of (7,11) is fetched and
+       before its correlation arrives, so a bit read at the norm fetch
+       gives user 7 a non-zero delta in RB n. The reverse change zeroes a
+       scheduled user.
+     - high
+     - The mask bit is taken from the mask in use when the window is
+       issued and carried with each (u,k) in the scaler's window queue, as
+       the bank bit is.
+     - ``mask_switch``: bit 7 changed between two back-to-back RBs, every
+       estimate and residual beat checked against the model
+   * - R20
+     - The ECO inserts cells on the routed top, the method that failed
+       there three times. The hold repair of the ECO stage (38 delay cells)
+       stopped each time in detailed routing with ``DRT-1231`` on
+       ``u_scaler.top_i[7]_reg/SE``, and the mask logic goes into the D
+       inputs of the scaler's norm and mantissa registers in the same
+       neighbourhood.
+     - high
+     - A trial insertion of the planned cell count at the scaler and the
+       register port on the release 1.0 database comes first. ``DRT-1231``
+       is diagnosed and handled before the ECO's layout steps are fixed.
+     - The trial insertion (``runs/eco_trial.rst``); the ECO's detailed
+       routing with 0 violations (TBD(run))
+   * - R21
+     - About 20 new ``clk`` flops, 16 of them on one existing leaf, add
+       7.2 fF of pins and 4.3 fF of wire to a leaf driver weakened to
+       ``BUFx4`` and delay every sink of that leaf by about 15.6 ps at SS
+       with derate. Skew reaches 102 ps if the leaf is late, or the top's
+       +12.5 ps of setup is gone on the mantissa registers' leaf. About
+       6 ps at FF exceeds the +5.2 ps of flat hold.
+     - medium
+     - New flops are clocked from new leaf buffers on the nearest branch
+       net and padded into the top's window. No existing leaf takes more
+       load and no tree buffer changes.
+     - ``make clock-insertion`` and ``make flat-timing`` on the ECO'd top,
+       with the ECO's goals in ``signoff/cdd_top_eco.toml``: skew TBD(run)
+       at SS and FF, flat setup at SS and hold at FF TBD(run)
+   * - R22
+     - An ID of 0x1CDD0002 for release 1.1 breaks the TAP's IDCODE, which
+       captures the same constant. Bit 0 would be 0, so a boundary-scan
+       host reads the chip as a one-bit bypass device and enumeration of
+       the chain fails. The manufacturer field changes too.
+     - medium
+     - ID and IDCODE become 0x2CDD0001, with the revision in the version
+       field [31:28].
+     - ``idcode``: ID read through the register port and IDCODE through
+       the TAP after Test-Logic-Reset, both 0x2CDD0001 with bit 0 set
+
+The runs that cover R19 to R22 have not been made yet, and their figures
+stand as TBD(run).
