@@ -275,13 +275,15 @@ last value written, which the core then holds as its pending value.
 The pending value becomes the mask in use at the next bank switch. A
 switch is the start of the first symbol of an RB on the other bank pair,
 or the start of the first symbol after a core reset or BIST hold. The
-switch's first window already uses the new mask. The mask in use stays for the whole RB. A retired
-block or a dropped symbol is no switch. The core takes a write at the
-``clk`` edge at which its acknowledge ``mask_ack`` rises, and a switch
-loads the mask in use at the edge that ends its start cycle, at which the
-symbol start ``sym_start`` rises. A switch loads the pending register as it
-stood before that edge. Seen at the ports, a write that meets a switch
-takes effect whole at that switch or at the next one.
+switch's first window already uses the new mask, and the mask in use stays
+for the whole RB. A retired block or a dropped symbol is no switch.
+
+The core takes a write at the ``clk`` edge at which its acknowledge
+``mask_ack`` rises. A switch loads the mask in use at the edge that ends
+its start cycle, at which the symbol start ``sym_start`` rises, and it
+loads the pending register as it stood before that edge. Seen at the
+ports, a write that meets a switch takes effect whole at that switch or at
+the next one.
 
 Where a mask write meets another request or a reset, the outcome is:
 

@@ -1219,14 +1219,15 @@ the RB in progress finishes on its mask and the next switch loads 0xFF,
 unless a write came since. The core's acknowledge is held low by the core
 reset but not by the BIST hold. A write during a core reset is therefore
 taken and acknowledged after the reset ends, and a write during a BIST hold
-is taken and acknowledged as usual. A write during a control reset is not accepted.
-After power-up the pending register is known only after a control reset,
-as the register port is.
+is taken and acknowledged as usual. A write during a control reset is not
+accepted. After power-up the pending register is known only after a
+control reset, as the register port is.
 
 The minimum reset lengths of release 1.0 still hold. A control reset drops
 ``mask_req`` by the third ``ctl_clk`` edge after ``ctl_rst_n`` falls, and
-``clk`` sees the request low about two core cycles later, inside the 40 ns
-for which the pending register is held at 0xFF. No request from before the
+``clk`` sees the request low about two core cycles later. That is inside
+the shortest control reset (four ``ctl_clk`` cycles, 40 ns), during which
+the pending register is held at 0xFF. No request from before the
 reset is taken after it, and ``mask_ack`` is low before the port leaves
 its reset. The mask handshake in ``clk`` takes the three cycles of the
 error clear, which the eight cycles of a core reset already cover.
@@ -1268,7 +1269,10 @@ synthesis. The slice is signed off as in release 1.0. ``make
 clock-insertion``, ``make flat-timing`` and the other checks of the
 project's own run on the ECO'd top.
 
-The ECO's figures have not been measured yet:
+The ECO's steps after ``make eco-patch`` (placement of the new cells,
+their clock leaves, scan stitching and routing) and its place in ``make
+signoff`` follow the trial insertion. Its figures have not been measured
+yet:
 
 .. list-table::
    :header-rows: 1
