@@ -8,10 +8,7 @@ pass (one lane, outline, power split, clock and flat timing) was reviewed
 once more against the measured two-lane builds, which added R16 to R18.
 The release 1.1 revision (user mask by a functional ECO on the routed top)
 was reviewed against the requirements, the plan and the interface,
-specification and RTL of release 1.0, which added R19 to R22. That review
-also worked through the arithmetic with a zero mantissa, the unchanged
-768-cycle sweep, the reset and BIST cases and the qualified crossing of the
-mask, and found them sound. Every fix below is in the specification. The
+specification and RTL of release 1.0, which added R19 to R22. Every fix below is in the specification. The
 last column names the bench run (``+test=NAME``) or the flow run that
 covers the case. The bench runs of R19 and R22 belong to the patched bench
 (``make eco-src``).
