@@ -142,7 +142,7 @@ diff -ruN a/rtl/cdd_reg_port.sv b/rtl/cdd_reg_port.sv
  
    always_ff @(posedge ctl_clk) begin
      if (ctl_rst) begin
-@@ -116,12 +136,18 @@
+@@ -116,12 +136,17 @@
        clr_req <= 1'b0;
        clr_mask <= '0;
        scratch <= '0;
@@ -156,12 +156,11 @@ diff -ruN a/rtl/cdd_reg_port.sv b/rtl/cdd_reg_port.sv
              state <= CLEAR_START;
 +          end else if (req_q && write_mask) begin
 +            user_mask <= wdata_q[7:0];
-+            reg_rdata <= '0;
 +            state <= MASK_START;
            end else if (req_q) begin
              if (we_q && (addr_q == ADDR_SCRATCH)) begin
                scratch <= wdata_q;
-@@ -154,6 +180,18 @@
+@@ -154,6 +179,18 @@
              state <= IDLE;
            end
          end
