@@ -238,7 +238,7 @@ ci: ci-place synth-top abstract-slice eco-synth
 	signoff run signoff/cdd_slice.toml --early $(call results,cdd_slice)/3_3_place_gp.odb
 	signoff run signoff/cdd_top.toml --early $(BUILD)/cdd_top/cdd_top.synth.v \
 	  -D slice_views=$(call results,cdd_slice)
-	signoff run signoff/cdd_top_eco.toml --early $(eco_results)/1_2_yosys.v \
+	signoff run signoff/cdd_top_eco.toml --early $(eco_dir)/1_2_yosys.v \
 	  -D slice_views=$(call results,cdd_slice)
 	$(PYTHON) scripts/check_targets.py --odb $(call results,cdd_slice)/3_3_place_gp.odb \
 	  --settings flow/cdd_slice/config.mk --top-settings flow/cdd_top/config.mk
@@ -305,7 +305,7 @@ eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/cdd_top_eco/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/cdd_top \
   FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) LANES=$(LANES) FLOW_VARIANT=eco \
   SDC_FILE=$(CURDIR)/$(SDC_cdd_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(2) $(1)
-eco_results := $(BUILD)/cdd_top/results/asap7/cdd_top/eco
+eco_dir := $(BUILD)/cdd_top/results/asap7/cdd_top/eco
 
 $(BUILD)/eco/stamps/src.hash: FORCE
 	@$(STAMP) $@ $(ECO_PATCHES) $(RTL) $(sort $(wildcard tb/*.sv tb/*/*.sv))
@@ -344,15 +344,15 @@ $(BUILD)/eco/stamps/patch.hash: FORCE
 $(BUILD)/eco/stamps/patch.done: $(BUILD)/eco/stamps/synth.done $(BUILD)/cdd_top/stamps/final.done \
     $(BUILD)/eco/stamps/patch.hash
 	openroad -python -exit flow/cdd_top_eco/patch_apply.py --dump-nets \
-	  $(call results,cdd_top)/6_final.odb $(eco_results)/eco_start_nets.txt
+	  $(call results,cdd_top)/6_final.odb $(eco_dir)/eco_start_nets.txt
 	$(PYTHON) flow/cdd_top_eco/patch_netlist.py --before $(call results,cdd_top)/6_final.v \
-	  --after $(eco_results)/1_2_yosys.v --liberty $(ECO_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) \
-	  --db-nets $(eco_results)/eco_start_nets.txt --hold scan_en=0 test_mode=0 \
-	  --ignore-outputs 'scan_out*' --out $(eco_results)/eco_patch.json | tee $(eco_results)/eco_patch.log
+	  --after $(eco_dir)/1_2_yosys.v --liberty $(ECO_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) \
+	  --db-nets $(eco_dir)/eco_start_nets.txt --hold scan_en=0 test_mode=0 \
+	  --ignore-outputs 'scan_out*' --out $(eco_dir)/eco_patch.json | tee $(eco_dir)/eco_patch.log
 	openroad -python -exit flow/cdd_top_eco/patch_apply.py $(call results,cdd_top)/6_final.odb \
-	  $(eco_results)/eco_patch.json $(eco_results)/eco_patch.odb $(eco_results)/eco_flops.txt \
-	  | tee -a $(eco_results)/eco_patch.log
-	cat $(call results,cdd_top)/6_final.sdc flow/cdd_top_eco/user_mask.sdc > $(eco_results)/eco_patch.sdc
+	  $(eco_dir)/eco_patch.json $(eco_dir)/eco_patch.odb $(eco_dir)/eco_flops.txt \
+	  | tee -a $(eco_dir)/eco_patch.log
+	cat $(call results,cdd_top)/6_final.sdc flow/cdd_top_eco/user_mask.sdc > $(eco_dir)/eco_patch.sdc
 	touch $@
 
 .PHONY: eco-src eco-synth eco-patch
