@@ -312,3 +312,55 @@ power-sources: $(BUILD)/cdd_top/stamps/floorplan.done
 	POWER_ODB=$(call results,cdd_top)/2_floorplan.odb POWER_SETUP=flow/cdd_top/setup.tcl \
 	  POWER_OUT=signoff/cdd_top.power.toml POWER_MACRO_MW="fakeram7_128x64=0.1" \
 	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
+
+# RELEASE 1.1 ECO
+# The physical steps of the ECO run on the routed release 1.0 top in a flow
+# variant of their own (eco), from the database that the functional patch
+# writes there (eco_patch.odb with eco_flops.txt). The trial variant
+# (eco_trial) holds a stand-in patch of the planned cell count instead.
+ECO_CONFIG := flow/cdd_top_eco/config.mk
+ECO_SCRIPTS := $(ECO_CONFIG) flow/cdd_top_eco/physical.tcl flow/cdd_top_eco/compare.tcl \
+  flow/cdd_top_eco/scan_chain.tcl
+# $(1) variant, $(2) targets, $(3) extra variables
+orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(ECO_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD)/cdd_top \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
+  SDC_FILE=$(CURDIR)/$(SDC_cdd_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' FLOW_VARIANT=$(1) $(3) $(2)
+eco_results = $(BUILD)/cdd_top/results/asap7/cdd_top/$(1)
+
+define eco_stages
+$(BUILD)/cdd_top/stamps/$(1)_grt.done: $(call eco_results,$(1))/eco_patch.odb $(ECO_SCRIPTS)
+	test -e $(call eco_results,$(1))/eco_patch.sdc || \
+	  cp $(call results,cdd_top)/6_final.sdc $(call eco_results,$(1))/eco_patch.sdc
+	$(call orfs_eco,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/cdd_top_eco/physical.tcl RUN_LOG_NAME_STEM=5_1_eco_physical)
+	touch $$@
+
+$(BUILD)/cdd_top/stamps/$(1)_route.done: $(BUILD)/cdd_top/stamps/$(1)_grt.done flow/cdd_top_eco/route.tcl
+	$(call orfs_eco,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/cdd_top_eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route)
+	touch $$@
+
+$(BUILD)/cdd_top/stamps/$(1)_final.done: $(BUILD)/cdd_top/stamps/$(1)_route.done
+	$(call orfs_eco,$(1),do-6_final.sdc do-6_report)
+	$(call orfs_eco,$(1),do-gds)
+	touch $$@
+
+.PHONY: $(1)-report
+$(1)-report: $(BUILD)/cdd_top/stamps/$(1)_final.done flow/cdd_top_eco/report.tcl
+	$(call orfs_eco,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/cdd_top_eco/report.tcl RUN_LOG_NAME_STEM=6_eco_report)
+endef
+$(foreach variant,eco eco_trial,$(eval $(call eco_stages,$(variant))))
+
+# The stand-in patch for the trial: 69 gates in front of the scaler's norm
+# and mantissa registers and the register port's read data and state, and
+# 40 flops beside them.
+$(call eco_results,eco_trial)/eco_patch.odb: $(call results,cdd_top)/6_final.odb flow/cdd_top_eco/trial_patch.tcl
+	$(call orfs_eco,eco_trial,run,RUN_SCRIPT=$(CURDIR)/flow/cdd_top_eco/trial_patch.tcl \
+	  RUN_LOG_NAME_STEM=5_0_trial_patch)
+
+.PHONY: eco-trial-grt eco-trial eco-trial-final eco-grt eco-physical eco-final
+eco-trial-grt: $(BUILD)/cdd_top/stamps/eco_trial_grt.done
+eco-trial: $(BUILD)/cdd_top/stamps/eco_trial_route.done
+eco-trial-final: $(BUILD)/cdd_top/stamps/eco_trial_final.done
+eco-grt: $(BUILD)/cdd_top/stamps/eco_grt.done
+eco-physical: $(BUILD)/cdd_top/stamps/eco_route.done
+eco-final: $(BUILD)/cdd_top/stamps/eco_final.done

@@ -1,0 +1,24 @@
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/../cdd_top/config.mk
+
+export ECO_DIR := $(PROJECT_DIR)/flow/cdd_top_eco
+export ECO_BASE = $(WORK_HOME)/results/asap7/cdd_top/base
+export ECO_BASE_ODB = $(ECO_BASE)/6_final.odb
+export ECO_BASE_SPEF = $(ECO_BASE)/6_final.spef
+
+# PLACEMENT
+# Fillers and decaps this far (um) around a new cell's start make room for it.
+export ECO_ROOM_X = 3.0
+export ECO_ROOM_Y = 0.6
+
+# CLOCK TREE
+# New flops hang on leaf buffers of their own, each fed from a branch net.
+# The leaf cell is the smallest of the tree's buffers. The wire capacitance
+# (fF/um) of a new net is what extraction gives the top's short clock nets.
+export ECO_LEAF_CELL = BUFx4_ASAP7_75t_L
+export ECO_LEAF_FANOUT = 16
+export ECO_LEAF_SPAN = 40
+export ECO_WIRE_CAP = 0.20
+
+# SCAN
+export ECO_CLK_CHAINS = 64 65 66 67 68 69 70
+export ECO_CTL_CHAINS = 71
