@@ -38,3 +38,9 @@ proc changed_nets {base block} {
   }
   return $changed
 }
+
+# A cell that release 1.0 does not have. New registers keep the names that
+# synthesis of the patched RTL gave them, so the test is by name in the base.
+proc new_cell {name} {
+  return [expr {[$::base findInst $name] eq "NULL"}]
+}

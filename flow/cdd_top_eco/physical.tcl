@@ -21,9 +21,6 @@ set base [[$base_db getChip] getBlock]
 set added {}
 foreach inst [$block getInsts] {
   if {[$base findInst [$inst getName]] eq "NULL"} {
-    if {![string match eco_* [$inst getName]]} {
-      utl::error FLW 950 "new cell [$inst getName] is not named eco_*"
-    }
     lappend added $inst
   }
 }
@@ -35,10 +32,12 @@ utl::info FLW 952 "[llength $added] new cells in the patch"
 
 # FLOP LIST
 set flops [dict create]
+set noscan [dict create]
 set handle [open $::env(RESULTS_DIR)/eco_flops.txt]
 foreach line [split [read $handle] \n] {
   if {[string trim $line] eq ""} continue
-  lassign $line name clock
+  # Names hold escaped brackets, so the line is split as text, not read as a list.
+  lassign [regexp -all -inline {\S+} $line] name clock note
   set inst [$block findInst $name]
   if {$inst eq "NULL" || $inst ni $added} {
     utl::error FLW 953 "listed flop $name is not a new cell"
@@ -46,10 +45,21 @@ foreach line [split [read $handle] \n] {
   if {$clock ni {clk ctl_clk}} {
     utl::error FLW 954 "$name: clock $clock is neither clk nor ctl_clk"
   }
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    utl::error FLW 955 "$name is a [[$inst getMaster] getName], not a rising-edge scan flop"
+  # Synchronizer first stages stay plain flops outside the chains, as in
+  # release 1.0.
+  if {$note eq "noscan"} {
+    if {![string match DFFHQN* [[$inst getMaster] getName]]} {
+      utl::error FLW 958 "$name is a [[$inst getMaster] getName], not a plain rising-edge flop"
+    }
+    set pins {CLK}
+    dict set noscan $name 1
+  } else {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      utl::error FLW 955 "$name is a [[$inst getMaster] getName], not a rising-edge scan flop"
+    }
+    set pins {CLK SI SE}
   }
-  foreach pin {CLK SI SE} {
+  foreach pin $pins {
     if {[[$inst findITerm $pin] getNet] ne "NULL"} {
       utl::error FLW 956 "$name/$pin is connected in the patch"
     }
@@ -398,7 +408,7 @@ proc register_window {clock corner} {
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
     set cell [get_cells -of_objects $pin]
     set ref [get_property $cell ref_name]
-    if {[string match eco_* [get_full_name $cell]] || [string match ICG* $ref] ||
+    if {[new_cell [get_full_name $cell]] || [string match ICG* $ref] ||
         [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
     set time [clock_arrival $pin $clock $corner]
     if {$time ne ""} {
@@ -522,7 +532,7 @@ foreach leaf $leaves {
     foreach link [scan_chain_links $block $bit] {
       lassign $link flop next
       if {[string match SDFL* [[$flop getMaster] getName]]} continue
-      if {[string match eco_* [$flop getName]]} continue
+      if {[new_cell [$flop getName]]} continue
       lassign [centre $flop] fx fy
       lassign [centre [$next getInst]] nx ny
       set distance [expr {abs($fx - $x) + abs($fy - $y) + abs($nx - $x) + abs($ny - $y)}]
@@ -533,7 +543,7 @@ foreach leaf $leaves {
   }
   lassign $best distance bit flop next
   set order {}
-  set left $group
+  set left [lmap inst $group {expr {[dict exists $noscan [$inst getName]] ? [continue] : $inst}}]
   set from $flop
   while {[llength $left]} {
     lassign [centre $from] fx fy
@@ -559,7 +569,7 @@ foreach leaf $leaves {
 
   set nearest {}
   foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[new_cell [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
     lassign [centre $inst] ix iy
     set distance [expr {abs($ix - $x) + abs($iy - $y)}]
     if {$nearest eq "" || $distance < [lindex $nearest 0]} {
@@ -577,7 +587,8 @@ foreach leaf $leaves {
 # Fillers and decaps that no new cell overlaps return as they were. The rest
 # are listed, and filler placement closes what is left.
 set new_cells [lmap inst [$block getInsts] {
-  expr {[string match eco_* [$inst getName]] ? [list [$inst getName] [$inst getBBox]] : [continue]}
+  expr {[new_cell [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER" ?
+    [list [$inst getName] [$inst getBBox]] : [continue]}
 }]
 set restored 0
 set handle [open $::env(REPORTS_DIR)/eco_spacers_removed.txt w]

@@ -84,7 +84,7 @@ foreach clock {clk ctl_clk} {
       set time [clock_arrival $pin $clock $corner]
       if {$time eq ""} continue
       puts $handle [format "%s %s %s %.1f" $clock $corner [get_full_name $pin] $time]
-      if {[string match eco_* [$inst getName]]} {
+      if {[new_cell [$inst getName]]} {
         lappend new $time
       } else {
         lappend old $time
@@ -115,7 +115,7 @@ foreach {bits clock} [list $::env(ECO_CLK_CHAINS) clk $::env(ECO_CTL_CHAINS) ctl
       set flop [lindex $link 0]
       puts $handle "$bit $index $clock [$flop getName]"
       incr index
-      if {[string match eco_* [$flop getName]]} {
+      if {[new_cell [$flop getName]]} {
         incr new
       }
     }
