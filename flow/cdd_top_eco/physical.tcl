@@ -614,6 +614,97 @@ check_placement -verbose
 # Every net whose pins differ from release 1.0, and every new net, loses its
 # wires. Global routing then routes only nets without wires.
 set changed [changed_nets $base $block]
+
+# ACCESS HAZARDS
+# Detailed routing stops with DRT-1231 where an old wire meets its pin exactly
+# on a gcell line and the pin's access points all lie on the other side: a
+# worker whose box starts on that line takes the wire's end and the pin, but
+# none of its access points. The release's router leaves such ends at its own
+# worker edges. Their nets are routed again too.
+set grid [$block getGCellGrid]
+set lines_x [dict create]
+set lines_y [dict create]
+foreach x [$grid getGridX] {
+  dict set lines_x $x 1
+}
+foreach y [$grid getGridY] {
+  dict set lines_y $y 1
+}
+proc pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set origin [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL"} continue
+        lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+        if {$orient in {MY R180}} {
+          lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+        }
+        if {$orient in {MX R180}} {
+          lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+        }
+        lappend boxes [list [$layer getName] [expr {[$origin xMin] + $x0}] [expr {[$origin yMin] + $y0}] \
+          [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}] $iterm]
+      }
+    }
+  }
+  return $boxes
+}
+set hazards {}
+set routed [dict create]
+foreach net $changed {
+  dict set routed $net 1
+}
+set handle [open $::env(REPORTS_DIR)/eco_access_hazards.txt w]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed $net]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set ends {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  while {[$paths getNextPath $path]} {
+    set shape [odb::dbWirePathShape]
+    while {[$paths getNextShape $shape]} {
+      set point [odb::dbWirePathShape_point_get $shape]
+      set x [$point getX]
+      set y [$point getY]
+      if {![dict exists $lines_x $x] && ![dict exists $lines_y $y]} continue
+      set layer [odb::dbWirePathShape_layer_get $shape]
+      set box [odb::dbWirePathShape_shape_get $shape]
+      if {[$box isVia] && [$box getTechVia] ne "NULL"} {
+        set layer [[$box getTechVia] getBottomLayer]
+      }
+      lappend ends [list $x $y [$layer getName]]
+    }
+  }
+  if {![llength $ends]} continue
+  set pins [pin_boxes $net]
+  foreach end $ends {
+    lassign $end x y layer
+    foreach pin $pins {
+      lassign $pin name x0 y0 x1 y1 iterm
+      if {$name eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        puts $handle "[$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y $layer"
+        if {$net ni $hazards} {
+          lappend hazards $net
+        }
+      }
+    }
+  }
+}
+close $handle
+utl::info FLW 969 "[llength $hazards] nets meet a pin on a gcell line"
+set changed [concat $changed $hazards]
 set handle [open $::env(REPORTS_DIR)/eco_nets.txt w]
 foreach net $changed {
   puts $handle [$net getName]
@@ -624,6 +715,14 @@ foreach net $changed {
 }
 close $handle
 utl::info FLW 968 "[llength $changed] nets to route again"
+
+# The routed top still holds release 1.0's global routing guides on every
+# net, and detailed routing takes a net with guides as one to route: on the
+# first trial it worked through the whole die, untouched nets too. Only the
+# nets routed again keep guides, those that global routing gives them.
+foreach net [$block getNets] {
+  $net clearGuides
+}
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
