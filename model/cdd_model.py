@@ -31,6 +31,7 @@ SHIFT_W = 5
 SCALE_SHIFT = 16
 UPDATE_SHIFT = 9
 RB_W = 8
+FULL_MASK = (1 << USERS) - 1
 
 # STICKY ERRORS
 RSD_ALIGN = 0x1
@@ -99,9 +100,11 @@ def update(r_i, r_q, h_i, h_q, d_i, d_q):
     return new_i, new_q
 
 
-def sweep(block, r_i, r_q, trace=None):
+def sweep(block, r_i, r_q, trace=None, mask=FULL_MASK):
     """One symbol. Residual arrays are (slice, antenna, subcarrier); returns
-    the updated residual and the estimates as (user, subcarrier) arrays."""
+    the updated residual and the estimates as (user, subcarrier) arrays.
+    A user whose mask bit is 0 gets a zero delta, so its estimates stay at
+    zero and the residual passes it unchanged."""
     r_i = np.array(r_i, dtype=np.int64)
     r_q = np.array(r_q, dtype=np.int64)
     est_i = np.zeros((USERS, SUBCARRIERS), dtype=np.int64)
@@ -117,8 +120,9 @@ def sweep(block, r_i, r_q, trace=None):
 
                 mantissa = int(block.mantissa[user, k])
                 shift = int(block.shift[user, k])
-                d_i = scale(c_i, mantissa, shift)
-                d_q = scale(c_q, mantissa, shift)
+                active = bool(mask >> user & 1)
+                d_i = scale(c_i, mantissa, shift) if active else 0
+                d_q = scale(c_q, mantissa, shift) if active else 0
                 est_i[user, k] = d_i
                 est_q[user, k] = d_q
 
@@ -126,7 +130,7 @@ def sweep(block, r_i, r_q, trace=None):
                 if trace is not None:
                     trace.append(dict(user=user, k=k, r_i=r_i[:, :, k].copy(), r_q=r_q[:, :, k].copy(),
                                       psum_i=psum_i, psum_q=psum_q, c_i=c_i, c_q=c_q,
-                                      mantissa=mantissa, shift=shift, d_i=d_i, d_q=d_q,
+                                      mantissa=mantissa, shift=shift, active=active, d_i=d_i, d_q=d_q,
                                       new_i=new_i, new_q=new_q))
                 r_i[:, :, k] = new_i
                 r_q[:, :, k] = new_q
@@ -336,9 +340,15 @@ class BankPair:
 
 class Chip:
     """Order-level behaviour of one chip from a core reset: both receivers,
-    bank selection and the sweep of every symbol that runs."""
+    bank selection and the sweep of every symbol that runs.
 
-    def __init__(self, chn_items, rsd_items, trace=None):
+    masks is the user mask of every block: one value for all, or a list of
+    (rb, mask) with one entry per bank switch in order. USER_MASK is copied
+    into the mask in use only when a block's bank pair swaps in, so a list
+    entry stands for the value written before that switch and after the
+    one before it."""
+
+    def __init__(self, chn_items, rsd_items, trace=None, masks=FULL_MASK):
         self.chn = Receiver(chn_items, LOAD_WORDS)
         self.rsd = Receiver(rsd_items, SYMBOL_BEATS)
         self.chn_total = len(chn_items)
@@ -352,6 +362,9 @@ class Chip:
         self.discarded = {"rsd": 0, "chn": 0}
         self.rsd_out = []
         self.est_out = []
+        self.schedule = None if isinstance(masks, int) else list(masks)
+        self.mask = masks if isinstance(masks, int) else None
+        self.block_log = []
 
     @property
     def idle(self):
@@ -393,6 +406,7 @@ class Chip:
                     live.loaded = False
                 self.live = self.idle
                 idle.log[2] = "used"
+                self.switch_mask(rb)
                 return idle
 
             if idle.loaded and not newer(idle.rb, rb):
@@ -406,6 +420,17 @@ class Chip:
                 return None
 
             raise Deadlock(f"symbol of RB {rb} waits for a channel load that never arrives")
+
+    def switch_mask(self, rb):
+        """Mask in use from this bank switch to the next."""
+        if self.schedule is not None:
+            block = len(self.block_log)
+            if block >= len(self.schedule):
+                raise ValueError(f"no mask is given for block {block} (RB {rb})")
+            listed_rb, self.mask = self.schedule[block]
+            if listed_rb != rb:
+                raise ValueError(f"the mask of block {block} is given for RB {listed_rb}, but RB {rb} swaps in")
+        self.block_log.append((rb, self.mask))
 
     def run(self):
         for event in self.rsd:
@@ -427,7 +452,7 @@ class Chip:
 
             r_i, r_q = unpack_symbol(event.data)
             symbol_trace = [] if self.trace is not None else None
-            r_i, r_q, est_i, est_q = sweep(pair.block, r_i, r_q, symbol_trace)
+            r_i, r_q, est_i, est_q = sweep(pair.block, r_i, r_q, symbol_trace, self.mask)
             if self.trace is not None:
                 self.trace.append((event.index, event.rb, symbol_trace))
 
@@ -439,6 +464,8 @@ class Chip:
         # Words behind an unused block wait on chn_in_ready and are never taken.
         self.fill()
         self.chn_blocked = self.chn_total - self.chn.consumed
+        if self.schedule is not None and len(self.schedule) != len(self.block_log):
+            raise ValueError(f"masks are given for {len(self.schedule)} blocks, but {len(self.block_log)} swap in")
         return self
 
 
@@ -448,7 +475,7 @@ def read_items(path, width):
     items = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
-        if not fields:
+        if not fields or fields[0].startswith("#"):
             continue
         if len(fields) != 4 or fields[0] not in "01" or fields[1] not in "01" \
                 or len(fields[2]) != 2 or len(fields[3]) != width // 4:
@@ -457,12 +484,31 @@ def read_items(path, width):
     return items
 
 
-def write_items(path, items, width, first=True):
+def write_items(path, items, width, first=True, header=None):
     digits = width // 4
-    lines = []
+    lines = [header] if header else []
     for item in items:
         flags = f"{int(item.first)} {int(item.last)}" if first else f"{int(item.last)}"
         lines.append(f"{flags} {item.rb:02x} {item.data:0{digits}x}")
+    Path(path).write_text("".join(line + "\n" for line in lines))
+
+
+def read_masks(path):
+    """(rb, mask) of every block from a file of 'RB MASK' lines in hex."""
+    masks = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2 or len(fields[0]) != 2 or len(fields[1]) != 2:
+            raise ValueError(f"{path}:{number}: expected 'RB MASK' with two hex digits each")
+        masks.append((int(fields[0], 16), int(fields[1], 16)))
+    return masks
+
+
+def write_masks(path, masks, header=None):
+    lines = [header] if header else []
+    lines += [f"{rb:02x} {mask:02x}" for rb, mask in masks]
     Path(path).write_text("".join(line + "\n" for line in lines))
 
 
@@ -472,20 +518,29 @@ def write_trace(path, trace):
         for r in records:
             lines.append(f"symbol {index} rb {rb} user {r['user']} k {r['k']} "
                          f"c {r['c_i']} {r['c_q']} norm {r['mantissa']} {r['shift']} "
-                         f"delta {r['d_i']} {r['d_q']}")
+                         f"delta {r['d_i']} {r['d_q']}" + ("" if r["active"] else " masked"))
     Path(path).write_text("".join(line + "\n" for line in lines))
 
 
-def run_case(folder, generator="model/cdd_model.py", trace_path=None):
+def run_case(folder, generator="model/cdd_model.py", trace_path=None, mask=None):
+    """Expected outputs of a case folder. The user mask of each block is
+    mask where given, else taken from the folder's mask.txt, else 0xFF. A folder
+    whose residual input begins with a comment line gets one on every file
+    written, naming the generator."""
     folder = Path(folder)
     chn_items = read_items(folder / "chn_in.txt", 64)
     rsd_items = read_items(folder / "rsd_in.txt", 256)
+    mask_path = folder / "mask.txt"
+    listed = mask is None and mask_path.exists()
+    masks = read_masks(mask_path) if listed else FULL_MASK if mask is None else mask
+    with open(folder / "rsd_in.txt") as text:
+        header = f"# generated by {generator}" if text.readline().startswith("#") else None
     trace = [] if trace_path else None
-    chip = Chip(chn_items, rsd_items, trace).run()
+    chip = Chip(chn_items, rsd_items, trace, masks).run()
 
-    write_items(folder / "rsd_out.txt", chip.rsd_out, 256)
-    write_items(folder / "est_out.txt", chip.est_out, 64, first=False)
-    (folder / "errors.txt").write_text(f"{chip.errors:02x}\n")
+    write_items(folder / "rsd_out.txt", chip.rsd_out, 256, header=header)
+    write_items(folder / "est_out.txt", chip.est_out, 64, first=False, header=header)
+    (folder / "errors.txt").write_text((header + "\n" if header else "") + f"{chip.errors:02x}\n")
 
     kept = sum(1 for _, _, state in chip.symbol_log if state == "kept")
     good = sum(1 for _, _, state in chip.load_log if state in ("used", "unused", "idle"))
@@ -499,6 +554,8 @@ def run_case(folder, generator="model/cdd_model.py", trace_path=None):
             f"chn_in_blocked {chip.chn_blocked}"]
     info += [f"symbol {index} rb {rb} {state}" for index, rb, state in chip.symbol_log]
     info += [f"load {index} rb {rb} {state}" for index, rb, state in chip.load_log]
+    if listed or mask is not None:
+        info += [f"block {index} rb {rb} mask {mask:02x}" for index, (rb, mask) in enumerate(chip.block_log)]
     (folder / "info.txt").write_text("".join(line + "\n" for line in info))
 
     if trace_path:
@@ -510,13 +567,17 @@ def main():
     parser = argparse.ArgumentParser(description="Write the expected outputs of test cases from their inputs.")
     parser.add_argument("cases", nargs="+", help="case folders holding chn_in.txt and rsd_in.txt")
     parser.add_argument("--trace", help="write c, norm and delta of every (u,k) to this file (one case only)")
+    parser.add_argument("--mask", type=lambda text: int(text, 16),
+                        help="USER_MASK in hex for every block, in place of the folder's mask.txt")
     args = parser.parse_args()
+    if args.mask is not None and not 0 <= args.mask <= FULL_MASK:
+        parser.error("--mask takes eight bits")
     if args.trace and len(args.cases) != 1:
         parser.error("--trace takes one case")
 
     for folder in args.cases:
         try:
-            chip = run_case(folder, trace_path=args.trace)
+            chip = run_case(folder, trace_path=args.trace, mask=args.mask)
         except (Deadlock, ValueError, OSError) as error:
             print(f"{folder}: {error}", file=sys.stderr)
             return 1

@@ -14,6 +14,7 @@ REPO = Path(__file__).resolve().parent.parent
 CASES = REPO / "tests" / "cases"
 BUILD = REPO / "build" / "model"
 CASE_FILES = ["chn_in.txt", "rsd_in.txt", "rsd_out.txt", "est_out.txt", "errors.txt", "info.txt"]
+MASK_CASES = [name for name in gen_cases.CASES if name.startswith("mask_")]
 
 
 def zero_block():
@@ -265,6 +266,107 @@ def test_channel_stream_blocking():
     assert run.errors == model.CHN_ALIGN and run.chn_blocked == 0
 
 
+# USER MASK
+
+def test_mask_zeroes_the_delta():
+    rng = np.random.default_rng(13)
+    block = gen_cases.random_block(rng)
+    r_i, r_q = model.unpack_symbol(gen_cases.random_symbol(rng))
+    full = model.sweep(block, r_i, r_q)
+    for result, other in zip(model.sweep(block, r_i, r_q, mask=0xFF), full):
+        assert np.array_equal(result, other)
+
+    for mask in (0xFE, 0x7F, 0x5A, 0x00):
+        trace = []
+        new_i, new_q, est_i, est_q = model.sweep(block, r_i, r_q, trace, mask)
+        for record in trace:
+            u, k = record["user"], record["k"]
+            if mask >> u & 1:
+                assert record["active"] and (record["d_i"], record["d_q"]) != (0, 0)
+            else:
+                assert not record["active"] and record["d_i"] == 0 and record["d_q"] == 0
+                assert np.array_equal(record["new_i"], record["r_i"])
+                assert np.array_equal(record["new_q"], record["r_q"])
+                assert est_i[u, k] == 0 and est_q[u, k] == 0
+        if mask == 0:
+            assert np.array_equal(new_i, r_i) and np.array_equal(new_q, r_q)
+        else:
+            assert not np.array_equal(new_i, full[0])
+
+
+def test_mask_users_are_independent():
+    # With one user masked, the others see the residual that a sweep
+    # without that user leaves, so a masked user 0 shifts every later one.
+    rng = np.random.default_rng(14)
+    block = gen_cases.random_block(rng)
+    r_i, r_q = model.unpack_symbol(gen_cases.random_symbol(rng))
+    _, _, est_i, est_q = model.sweep(block, r_i, r_q, mask=0x7F)
+    _, _, full_i, full_q = model.sweep(block, r_i, r_q)
+    assert np.array_equal(est_i[:7], full_i[:7]) and np.array_equal(est_q[:7], full_q[:7])
+    _, _, est_i, _ = model.sweep(block, r_i, r_q, mask=0xFE)
+    assert not np.array_equal(est_i[1:], full_i[1:])
+
+
+def masked_chip(rbs, symbol_rbs, masks):
+    rng = np.random.default_rng(15)
+    chn = []
+    for rb in rbs:
+        chn += gen_cases.load(rb, gen_cases.random_block(rng))
+    rsd = []
+    for rb in symbol_rbs:
+        rsd += gen_cases.symbols(rng, rb, 1)
+    return model.Chip(chn, rsd, masks=masks).run(), chn, rsd
+
+
+def test_mask_changes_at_the_bank_switch():
+    run, chn, rsd = masked_chip([10, 11], [10, 10, 11, 11], [(10, 0x7F), (11, 0xFF)])
+    assert run.block_log == [(10, 0x7F), (11, 0xFF)]
+    blocks = {event.rb: model.unpack_load(event.data)
+              for event in model.Receiver(chn, model.LOAD_WORDS) if event.kind == "good"}
+    symbols = [event for event in model.Receiver(rsd, model.SYMBOL_BEATS) if event.kind == "good"]
+    for n, (event, mask) in enumerate(zip(symbols, (0x7F, 0x7F, 0xFF, 0xFF))):
+        r_i, r_q, est_i, est_q = model.sweep(blocks[event.rb], *model.unpack_symbol(event.data), mask=mask)
+        assert [item.data for item in run.rsd_out[96 * n:96 * (n + 1)]] == model.pack_symbol(r_i, r_q)
+        assert [item.data for item in run.est_out[48 * n:48 * (n + 1)]] == model.pack_estimates(est_i, est_q)
+
+    # user 7 gets zero estimates in both symbols of RB 10 and non-zero ones in RB 11
+    for n in range(4):
+        words = run.est_out[48 * n:48 * (n + 1)]
+        user7 = [item.data >> 32 for item in words[3::4]]
+        assert (all(value == 0 for value in user7)) == (n < 2)
+
+    constant, _, _ = masked_chip([10, 11], [10, 10, 11, 11], 0x7F)
+    assert constant.block_log == [(10, 0x7F), (11, 0x7F)]
+    assert [item.data for item in constant.rsd_out[:192]] == [item.data for item in run.rsd_out[:192]]
+
+
+def test_mask_list_must_match_the_switches():
+    for masks, text in (([(10, 0x7F)], "no mask is given for block 1"),
+                        ([(10, 0x7F), (12, 0xFF)], "given for RB 12"),
+                        ([(10, 0x7F), (11, 0xFF), (12, 0xFF)], "given for 3 blocks")):
+        try:
+            masked_chip([10, 11], [10, 11], masks)
+        except ValueError as error:
+            assert text in str(error), error
+        else:
+            raise AssertionError(f"masks {masks} must be refused")
+
+
+def test_mask_files():
+    folder = BUILD / "mask_files"
+    folder.mkdir(parents=True, exist_ok=True)
+    model.write_masks(folder / "mask.txt", [(0x3C, 0xFE), (0xFF, 0x00)], header="# note")
+    assert (folder / "mask.txt").read_text() == "# note\n3c fe\nff 00\n"
+    assert model.read_masks(folder / "mask.txt") == [(0x3C, 0xFE), (0xFF, 0x00)]
+    (folder / "mask.txt").write_text("3c fe 1\n")
+    try:
+        model.read_masks(folder / "mask.txt")
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a malformed mask line must be refused")
+
+
 # GENERATED CASES
 
 def read_info(name):
@@ -298,6 +400,15 @@ EXPECTED = {
                   load=[(40, "used")],
                   rsd_in_discarded=14),
     "scaling": dict(errors=0x00, symbol=[(50, "kept")] * 4, load=[(50, "used")]),
+}
+
+MASK_EXPECTED = {
+    "mask_users": [(60 + u, 0xFF ^ 1 << u, 1) for u in range(7)]
+    + [(67, 0x7F, 3), (68, 0xFF, 3), (69, 0x7F, 2), (70, 0x00, 1), (71, 0xFF, 1)],
+    "mask_hold": [(100, 0x5A, 2)],
+    "mask_control": [(110, 0xA5, 3), (111, 0xFF, 3), (112, 0xFF, 1), (113, 0x3C, 1)],
+    "mask_step": [(120, 0x3C, 1)],
+    "mask_step_ff": [(120, 0xFF, 1)],
 }
 
 
@@ -345,12 +456,70 @@ def test_cases_outputs_follow_rb():
                 [("1" if w == 47 else "0", event.rb) for w in range(48)], name
 
 
+def read_blocks(name):
+    return [(int(fields[3]), int(fields[5], 16)) for fields in
+            (line.split() for line in (CASES / name / "info.txt").read_text().splitlines())
+            if fields[0] == "block"]
+
+
+def test_mask_cases_describe_the_plan():
+    for name, plan in MASK_EXPECTED.items():
+        info = read_info(name)
+        assert read_blocks(name) == [(rb, mask) for rb, mask, _ in plan], name
+        assert info["symbol"] == [(rb, "kept") for rb, _, count in plan for _ in range(count)], name
+        assert info["load"] == [(rb, "used") for rb, _, _ in plan], name
+        assert int((CASES / name / "errors.txt").read_text().split()[-1], 16) == 0, name
+
+    # block b of the switch case takes write b or write b - 1
+    new, old = read_blocks("mask_switch"), read_blocks("mask_switch_old")
+    assert [rb for rb, _ in new] == [rb for rb, _ in old] == list(range(80, 97))
+    assert old[0] == new[0] and all(old[b][1] == new[b - 1][1] for b in range(1, len(new)))
+    assert all(bin(new[b][1] ^ new[b - 1][1]).count("1") >= 3 for b in range(1, len(new)))
+    assert len({mask for _, mask in new}) > 8
+
+
+def test_mask_case_files_are_marked():
+    for name in MASK_CASES:
+        for file in CASE_FILES[:5] + ["mask.txt"]:
+            assert (CASES / name / file).read_text().startswith("# generated by model/gen_cases.py\n"), f"{name}/{file}"
+        assert "generator model/gen_cases.py\n" in (CASES / name / "info.txt").read_text(), name
+    for name in EXPECTED:
+        assert not (CASES / name / "mask.txt").exists()
+        assert not (CASES / name / "rsd_out.txt").read_text().startswith("#"), name
+
+
+def test_mask_cases_follow_the_model():
+    # The outputs of every case come from a sweep of each symbol with its
+    # block's mask, and the variants share their inputs.
+    for name in MASK_CASES:
+        folder = CASES / name
+        loads = {event.rb: model.unpack_load(event.data)
+                 for event in model.Receiver(model.read_items(folder / "chn_in.txt", 64), model.LOAD_WORDS)
+                 if event.kind == "good"}
+        masks = dict(model.read_masks(folder / "mask.txt"))
+        rsd_out = model.read_items(folder / "rsd_out.txt", 256)
+        est_out = [int(line.split()[2], 16) for line in (folder / "est_out.txt").read_text().splitlines()
+                   if not line.startswith("#")]
+        symbols = [event for event in model.Receiver(model.read_items(folder / "rsd_in.txt", 256),
+                                                     model.SYMBOL_BEATS)]
+        assert all(event.kind == "good" for event in symbols), name
+        for n, event in enumerate(symbols):
+            r_i, r_q, est_i, est_q = model.sweep(loads[event.rb], *model.unpack_symbol(event.data),
+                                                 mask=masks[event.rb])
+            assert [beat.data for beat in rsd_out[96 * n:96 * (n + 1)]] == model.pack_symbol(r_i, r_q), name
+            assert est_out[48 * n:48 * (n + 1)] == model.pack_estimates(est_i, est_q), name
+    for name, variant in (("mask_switch", "mask_switch_old"), ("mask_step", "mask_step_ff")):
+        for file in ("chn_in.txt", "rsd_in.txt"):
+            assert filecmp.cmp(CASES / name / file, CASES / variant / file, shallow=False), variant
+
+
 def test_cases_regenerate_identically():
-    assert sorted(gen_cases.CASES) == sorted(EXPECTED)
+    assert sorted(gen_cases.CASES) == sorted(list(EXPECTED) + MASK_CASES)
     out = BUILD / "cases"
     for name in gen_cases.CASES:
         gen_cases.generate(name, out)
-        for file in CASE_FILES:
+        files = CASE_FILES + (["mask.txt"] if name in MASK_CASES else [])
+        for file in files:
             assert filecmp.cmp(out / name / file, CASES / name / file, shallow=False), f"{name}/{file}"
 
 
