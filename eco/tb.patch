@@ -349,7 +349,7 @@
      end
  
      // Scans without a shift. The instruction register takes its captured
-@@ -1790,10 +1962,422 @@
+@@ -1790,10 +1962,421 @@
      end
    endtask
  
@@ -420,12 +420,12 @@
 +  int switch_request [0:MASK_BLOCKS-1];
 +  int switch_ack [0:MASK_BLOCKS-1];
 +  int switch_release [0:MASK_BLOCKS-1];
++  string switch_outcome [0:MASK_BLOCKS-1];
 +
 +  task automatic test_mask_switch();
 +    int base;
 +    int offset;
 +    int waited;
-+    string outcome;
 +    logic is_new;
 +    logic is_old;
 +    logic seen_new;
@@ -478,8 +478,7 @@
 +    end
 +    finish_case(40000);
 +
-+    // outcome of each block, N for the new mask and O for the old
-+    outcome = "";
++    // outcome of each block
 +    seen_new = 1'b0;
 +    seen_old = 1'b0;
 +    for (int b = 1; b < mask_blocks; b++) begin
@@ -489,7 +488,7 @@
 +        is_new = is_new & rsd_new[i / SYMBOL_BEATS] & est_new[i / SYMBOL_BEATS];
 +        is_old = is_old & rsd_old[i / SYMBOL_BEATS] & est_old[i / SYMBOL_BEATS];
 +      end
-+      outcome = {outcome, is_new ? "new " : is_old ? "old " : "both"};
++      switch_outcome[b] = is_new ? "new" : is_old ? "old" : "mixed";
 +      seen_new = seen_new | is_new;
 +      seen_old = seen_old | is_old;
 +      if (!is_new && !is_old) begin
@@ -504,7 +503,7 @@
 +             switch_request[1], switch_request[mask_blocks - 1], switch_ack[1], switch_ack[mask_blocks - 1]);
 +    for (int b = 1; b < mask_blocks; b++) begin
 +      $display("mask_switch: block %0d beat 95 taken %0d cycles after the reference edge, mask %s", b,
-+               switch_release[b], outcome.substr(4 * b - 4, 4 * b - 1));
++               switch_release[b], switch_outcome[b]);
 +    end
 +    if (!seen_new || !seen_old) begin
 +      flag("mask_switch: the steps did not reach both outcomes, so the write never met the switch");
@@ -772,7 +771,7 @@
      logic [255:0] plusarg;
  
      // plusargs are read into a vector, which every simulator accepts
-@@ -1805,9 +2389,18 @@
+@@ -1805,9 +2388,18 @@
        test_random = scramble(test_random ^ seed);
      end
  
@@ -794,7 +793,7 @@
      fork
        begin
          #(limit_ns);
-@@ -1817,29 +2410,11 @@
+@@ -1817,29 +2409,11 @@
        end
      join_none
  
