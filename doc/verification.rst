@@ -410,6 +410,117 @@ Slice (``cdd_slice``):
   changes ``win_group`` only together with a window command, so loading it
   every cycle gives the same value.
 
+Release 1.1 bench
+-----------------
+
+Release 1.1 adds USER_MASK. The bench change is ``eco/tb.patch``, which
+``make eco-src`` applies to a copy of ``tb/`` beside the patched RTL, so
+``tb/cdd_tb.sv`` stays as release 1.0 built it. The patched bench expects
+ID and IDCODE 0x2CDD0001, takes 0x18 instead of 0x14 as its unmapped
+address, and adds three runs. Their expected outputs come from the user
+mask cases of ``tests/cases``, in which every block has its own mask
+(``tests/cases/README.rst``). The model zeroes the delta of a masked user
+and copies the mask into use at each bank switch.
+
+A block's mask is written once the block before it has sent its first
+beat, so after that block's switch, and beat 95 of the block's first
+symbol is held until the write is acknowledged, so the switch comes after
+it. The write also sets bits [31:8], which must be ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 38 8
+
+   * - Run
+     - Drives
+     - Checks
+     - Finding
+   * - ``mask_users``
+     - case ``mask_users``: users 0 to 6 masked alone, then 0x7F, 0xFF
+       and 0x7F on back-to-back blocks, 0x00 and 0xFF
+     - every output; 768 cycles per symbol over the blocks where bit 7
+       changes
+     - R19
+   * - ``mask_switch``
+     - case ``mask_switch``, 16 writes each requested about 64 ``clk``
+       cycles after a reference edge, with beat 95 of the block's first symbol
+       released 60 to 140 cycles after it (one-cycle steps from 90 to 98)
+     - every beat and word matches the new or the old mask, the same for
+       both symbols of the block; new where the write was acknowledged
+       before beat 95; both outcomes occur
+     -
+   * - ``mask_regs``
+     - USER_MASK and ID as registers; ``rst_n`` and ``ctl_rst_n`` alone
+       and together at their minimum; a write during a long ``rst_n`` and
+       during a ``ctl_rst_n`` over a bank switch; each reset stepped over
+       a write (control side in 10 ns steps, core side in two-cycle steps)
+     - reset value 0xFF with [31:8] zero; IDCODE after Test-Logic-Reset
+       with bit 0 set; the value read back after each reset and step is
+       the one the next block uses (every control step, every fourth core
+       step); a write during ``rst_n`` acknowledged after it; none during
+       ``ctl_rst_n``; an access in the first cycle after each reset
+     - R22
+   * - existing runs
+     - as above, on the patched RTL with every mask at 0xFF
+     - as above
+     -
+
+``+test`` takes a comma-separated list, each run from its own power-on,
+so the patched design keeps to twelve runs (``r4,mask_users``,
+``r5,mask_switch`` and ``scaling,mask_regs``).
+
+On ``eco/rtl.patch`` of commit ``b5b7593``, ``signoff run`` with
+``--only design,bench -j 2`` passed 11 of the 12 runs. ``scaling,mask_regs``
+fails because ``cdd_reg_port`` clears ``reg_rdata`` when it takes a
+USER_MASK write, several cycles before ``reg_ack`` rises, against the
+register port rule of the interface note::
+
+    ERROR cycle 6361 (5998.700 ns): reg_rdata changed from 2cdd0001 to 00000000 without a rising reg_ack
+
+The coverage and mutant figures below were measured on a copy of that
+RTL with only this clear removed, with the same command and the same
+draw. They must be measured again on the corrected patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Patched top
+   * - runs passing
+     - 12
+     - 12 (11 on the RTL as patched)
+   * - simulation time of the runs
+     - 40 s
+     - 15.1 s, on a loaded machine
+   * - lines covered
+     - 90%
+     - 99.8% (1,204 of 1,206)
+   * - branches covered
+     - 90%
+     - 99.5% (657 of 660)
+   * - mutants caught, all modules
+     - 26 of 30
+     - 27
+   * - mutants caught, control logic
+     - 14 of 20
+     - 16
+
+Three of the drawn mutants are in the new logic (the pending register
+of ``cdd_mask_regs``, the acknowledge synchronizer and the USER_MASK
+branch of ``cdd_reg_port``), and all three were caught. The seven survivors are in
+release 1.0's logic. The uncovered branches are the wait in MASK_START
+and CLEAR_START for an acknowledge that is still high, and the default
+state. A four-phase requester cannot reach the first two, because the
+acknowledge has fallen before the next request is taken. The mutant run
+took 19 min at two threads.
+
+Two faults were put into a copy of the patched RTL to see the runs fail.
+With the mask in use loaded at every symbol start, ``mask_users`` fails
+on the second symbol of the first 0x7F block and ``mask_switch`` reports
+blocks 1 to 7 as mixed. On the RTL of release 1.0, ``mask_users`` fails
+on the first block.
+
 What was not run
 ----------------
 
@@ -431,3 +542,6 @@ What was not run
   shown with a stuck-at fault, because each address is also visited by an
   element of the other direction. No coupling or transition fault model
   exists in the macro models.
+- The release 1.1 runs have not run on netlists (``gatesim``), and the
+  core-side reset steps check the mask in use by a block on every fourth
+  step only.
