@@ -376,7 +376,7 @@
 +          flag($sformatf("%s: block %0d did not start, so no mask was written for block %0d", case_name, b - 1, b));
 +        end
 +      end
-+      if (rsd_next > mask_hold_item(b)) begin
++      if (rsd_next > mask_hold_item(b) || (rsd_next == mask_hold_item(b) && rsd_in_valid)) begin
 +        flag($sformatf("%s: beat 95 of block %0d went before its mask was written", case_name, b));
 +      end
 +      rsd_pause_at = mask_hold_item(b);
