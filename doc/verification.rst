@@ -477,9 +477,10 @@ register port rule of the interface note::
 
     ERROR cycle 6361 (5998.700 ns): reg_rdata changed from 2cdd0001 to 00000000 without a rising reg_ack
 
-The coverage and mutant figures below were measured on a copy of that
-RTL with only this clear removed, with the same command and the same
-draw. They must be measured again on the corrected patch.
+On that RTL, ``--only coverage,mutants`` stops with an error, since
+both checks need every run to pass. The figures below were measured on a
+copy of that RTL with only this clear removed, with the same runs and the
+tool's default draw. They must be measured again on the corrected patch.
 
 .. list-table::
    :header-rows: 1
@@ -513,7 +514,9 @@ release 1.0's logic. The uncovered branches are the wait in MASK_START
 and CLEAR_START for an acknowledge that is still high, and the default
 state. A four-phase requester cannot reach the first two, because the
 acknowledge has fallen before the next request is taken. The mutant run
-took 19 min at two threads.
+took 19 min 14 s at two threads, against 18 min 17 s for release 1.0's top
+on the same machine. A second draw (``--seed 2``) caught 29 of 30 and 18
+of 20, with three mutants in the new logic, all caught.
 
 Two faults were put into a copy of the patched RTL to see the runs fail.
 With the mask in use loaded at every symbol start, ``mask_users`` fails
