@@ -349,7 +349,7 @@
      end
  
      // Scans without a shift. The instruction register takes its captured
-@@ -1790,10 +1962,421 @@
+@@ -1790,10 +1962,468 @@
      end
    endtask
  
@@ -512,8 +512,9 @@
 +
 +  // RUN: MASK_REGS
 +  // USER_MASK and ID as registers, then each reset alone and both at
-+  // their minimum length, a write during each reset, an access in the first
-+  // control cycle after each, and each reset stepped over a mask write.
++  // their minimum length, a write during each reset and the BIST hold, an
++  // access in the first control cycle after each, and each reset stepped
++  // over a mask write.
 +  task automatic test_mask_registers();
 +    logic [31:0] captured;
 +    power_on("");
@@ -612,12 +613,57 @@
 +    finish_case(30000);
 +  endtask
 +
++  // A write requested inside both resets is served after the control reset
++  // and acknowledged after the longer core reset.
 +  task automatic test_mask_both_resets();
++    logic released;
 +    fork
 +      core_reset(8, "basic", 1'b0);
 +      ctl_reset(4);
 +    join
 +    expect_mask(8'hFF, "in the first control cycle after both resets");
++    finish_case(20000);
++
++    rsd_pause_at = SYMBOL_BEATS - 1;
++    released = 1'b0;
++    fork
++      begin
++        @(posedge clk);
++        #(0.3 * period_ns) rst_n = 1'b0;
++        repeat (QUIET_AFTER + 1) @(posedge clk);
++        start_case("mask_step", 1'b0);
++        repeat (80) @(posedge clk);
++        #(0.3 * period_ns) rst_n = 1'b1;
++        released = 1'b1;
++      end
++      ctl_reset(4);
++      begin
++        @(posedge ctl_clk);
++        reg_write(REG_USER_MASK, 32'h0000_003C);
++        if (!released) begin
++          flag("USER_MASK write requested in both resets acknowledged while rst_n was low");
++        end
++      end
++    join
++    rsd_pause_at = -1;
++    expect_mask(8'h3C, "after a write requested in both resets");
++    finish_case(20000);
++  endtask
++
++  // A write during the BIST hold is taken as usual, and the first block
++  // after the core reset that ends the hold uses it.
++  task automatic test_mask_bist_hold();
++    logic [31:0] captured;
++    tap_reset();
++    tap_instruction(IR_BIST_CTRL);
++    bist_active = 1'b1;
++    tap_data(2, 32'd1, captured);
++    repeat (HOLD_AFTER) @(posedge clk);
++    bist_quiet = 1'b1;
++    reg_write(REG_USER_MASK, 32'h0000_005A);
++    expect_mask(8'h5A, "after a write during the BIST hold");
++    tap_data(2, 32'd0, captured);
++    leave_bist("mask_hold");
 +    finish_case(20000);
 +  endtask
 +
@@ -716,6 +762,7 @@
 +    test_mask_core_reset();
 +    test_mask_control_reset();
 +    test_mask_both_resets();
++    test_mask_bist_hold();
 +    test_mask_transfer_resets();
 +  endtask
 +
@@ -771,7 +818,7 @@
      logic [255:0] plusarg;
  
      // plusargs are read into a vector, which every simulator accepts
-@@ -1805,9 +2388,18 @@
+@@ -1805,9 +2435,18 @@
        test_random = scramble(test_random ^ seed);
      end
  
@@ -793,7 +840,7 @@
      fork
        begin
          #(limit_ns);
-@@ -1817,29 +2409,11 @@
+@@ -1817,29 +2456,11 @@
        end
      join_none
  
