@@ -453,7 +453,8 @@ it. The write also sets bits [31:8], which must be ignored.
      - USER_MASK and ID as registers; ``rst_n`` and ``ctl_rst_n`` alone
        and together at their minimum; a write during a long ``rst_n`` and
        during a ``ctl_rst_n`` over a bank switch; each reset stepped over
-       a write (control side in 10 ns steps, core side in two-cycle steps)
+       a write (control side in 10 ns steps, core side in two-cycle steps);
+       a write held over both resets and one during the BIST hold
      - reset value 0xFF with [31:8] zero; IDCODE after Test-Logic-Reset
        with bit 0 set; the value read back after each reset and step is
        the one the next block uses (every control step, every fourth core
@@ -469,18 +470,18 @@ it. The write also sets bits [31:8], which must be ignored.
 so the patched design keeps to twelve runs (``r4,mask_users``,
 ``r5,mask_switch`` and ``scaling,mask_regs``).
 
-On ``eco/rtl.patch`` of commit ``b5b7593``, ``signoff run`` with
-``--only design,bench -j 2`` passed 11 of the 12 runs. ``scaling,mask_regs``
-fails because ``cdd_reg_port`` clears ``reg_rdata`` when it takes a
-USER_MASK write, several cycles before ``reg_ack`` rises, against the
-register port rule of the interface note::
+On ``eco/rtl.patch`` of commit ``b5b7593``, ``scaling,mask_regs`` failed
+because ``cdd_reg_port`` cleared ``reg_rdata`` when it took a USER_MASK
+write, several cycles before ``reg_ack`` rose, against the register port
+rule of the interface note::
 
     ERROR cycle 6361 (5998.700 ns): reg_rdata changed from 2cdd0001 to 00000000 without a rising reg_ack
 
-On that RTL, ``--only coverage,mutants`` stops with an error, since
-both checks need every run to pass. The figures below were measured on a
-copy of that RTL with only this clear removed, with the same runs and the
-tool's default draw. They must be measured again on the corrected patch.
+Coverage and mutants stopped with an error there, since both need every
+run to pass. The patch was corrected in ``f4f1984``. The figures below are
+from ``signoff run`` on that patch with the twelve runs above, ``--only
+design,bench`` and then ``--only coverage,mutants`` at two threads, with
+the tool's default draw.
 
 .. list-table::
    :header-rows: 1
@@ -490,10 +491,10 @@ tool's default draw. They must be measured again on the corrected patch.
      - Patched top
    * - runs passing
      - 12
-     - 12 (11 on the RTL as patched)
+     - 12
    * - simulation time of the runs
      - 40 s
-     - 15.1 s, on a loaded machine
+     - 16.6 s, on a loaded machine
    * - lines covered
      - 90%
      - 99.8% (1,204 of 1,206)
@@ -509,20 +510,22 @@ tool's default draw. They must be measured again on the corrected patch.
 
 Three of the drawn mutants are in the new logic (the pending register
 of ``cdd_mask_regs``, the acknowledge synchronizer and the USER_MASK
-branch of ``cdd_reg_port``), and all three were caught. The seven survivors are in
-release 1.0's logic. The uncovered branches are the wait in MASK_START
-and CLEAR_START for an acknowledge that is still high, and the default
-state. A four-phase requester cannot reach the first two, because the
-acknowledge has fallen before the next request is taken. The mutant run
-took 19 min 14 s at two threads, against 18 min 17 s for release 1.0's top
-on the same machine. A second draw (``--seed 2``) caught 29 of 30 and 18
-of 20, with three mutants in the new logic, all caught.
+branch of ``cdd_reg_port``), and all three were caught. The seven survivors
+are in release 1.0's logic. The uncovered branches are the wait in
+MASK_START and CLEAR_START for an acknowledge that is still high, and the
+default state. A four-phase requester cannot reach the first two, because
+the acknowledge has fallen before the next request is taken. The mutant
+check took 21 min 57 s at two threads on a machine shared with a layout
+build, and 18 min 17 s for release 1.0's top on the same machine earlier.
+A second draw (``--seed 2``), run on the earlier patch with only the
+``reg_rdata`` clear removed, caught 29 of 30 and 18 of 20, with three
+mutants in the new logic, all caught.
 
-Two faults were put into a copy of the patched RTL to see the runs fail.
-With the mask in use loaded at every symbol start, ``mask_users`` fails
-on the second symbol of the first 0x7F block and ``mask_switch`` reports
-blocks 1 to 7 as mixed. On the RTL of release 1.0, ``mask_users`` fails
-on the first block.
+To see the data runs fail, the mask in use was loaded at every symbol
+start in a copy of the patched RTL. ``mask_users`` then fails on the
+second symbol of the first 0x7F block, and ``mask_switch`` reports blocks
+1 to 7 as mixed. On the RTL of release 1.0, ``mask_users`` fails on the
+first block.
 
 What was not run
 ----------------
