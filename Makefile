@@ -260,7 +260,7 @@ signoff-slice: $(BUILD)/cdd_slice/stamps/views.done
 signoff-top: $(BUILD)/cdd_top/stamps/final.done
 	signoff run signoff/cdd_top.toml -j $(NUM_CORES)
 
-signoff-top-eco: $(BUILD)/eco/stamps/final.done
+signoff-top-eco: $(BUILD)/cdd_top/stamps/eco_final.done
 	signoff run signoff/cdd_top_eco.toml -j $(NUM_CORES)
 
 OWN_CHECKS := scan-shift xcheck-final slvt flat-timing clock-insertion ir-maps mbist-netlist
@@ -360,36 +360,7 @@ eco-src: $(BUILD)/eco/stamps/src.done
 eco-synth: $(BUILD)/eco/stamps/synth.done
 eco-patch: $(BUILD)/eco/stamps/patch.done
 
-# HAND-OFF VIEWS
-include flow/common/handoff.mk
-
-# OWN CHECKS
-# Scan shift, four-state reset, SLVT share, flat timing and clock insertion,
-# which signoff does not measure.
-include flow/common/checks.mk
-include flow/common/ir.mk
-
-# Two-lane workload, outside signoff because the bench cannot set LANES.
-.PHONY: lanes2
-lanes2:
-	sh tb/run_lanes2.sh
-
-.PHONY: clean-slice clean-top
-clean-slice:
-	rm -rf $(BUILD)/cdd_slice
-clean-top:
-	rm -rf $(BUILD)/cdd_top
-
-# SIGN-OFF POWER SOURCES
-# The top's bumps as sign-off's power sources, from the floorplanned grid.
-# The norm memory's Liberty gives 0.1 mW less than its estimate.
-.PHONY: power-sources
-power-sources: $(BUILD)/cdd_top/stamps/floorplan.done
-	POWER_ODB=$(call results,cdd_top)/2_floorplan.odb POWER_SETUP=flow/cdd_top/setup.tcl \
-	  POWER_OUT=signoff/cdd_top.power.toml POWER_MACRO_MW="fakeram7_128x64=0.1" \
-	  openroad -no_init -no_splash -exit scripts/power_sources.tcl
-
-# RELEASE 1.1 ECO
+# ECO PHYSICAL STEPS
 # The physical steps of the ECO run on the routed release 1.0 top in a flow
 # variant of their own (eco), from the database that the functional patch
 # writes there (eco_patch.odb with eco_flops.txt). The trial variant
@@ -426,6 +397,9 @@ $(1)-report: $(BUILD)/cdd_top/stamps/$(1)_final.done flow/cdd_top_eco/report.tcl
 endef
 $(foreach variant,eco eco_trial,$(eval $(call eco_stages,$(variant))))
 
+# The functional patch starts the ECO's physical steps.
+$(call eco_results,eco)/eco_patch.odb: $(BUILD)/eco/stamps/patch.done ;
+
 # The stand-in patch for the trial: 69 gates in front of the scaler's norm
 # and mantissa registers and the register port's read data and state, and
 # 40 flops beside them.
@@ -440,3 +414,32 @@ eco-trial-final: $(BUILD)/cdd_top/stamps/eco_trial_final.done
 eco-grt: $(BUILD)/cdd_top/stamps/eco_grt.done
 eco-physical: $(BUILD)/cdd_top/stamps/eco_route.done
 eco-final: $(BUILD)/cdd_top/stamps/eco_final.done
+
+# HAND-OFF VIEWS
+include flow/common/handoff.mk
+
+# OWN CHECKS
+# Scan shift, four-state reset, SLVT share, flat timing and clock insertion,
+# which signoff does not measure.
+include flow/common/checks.mk
+include flow/common/ir.mk
+
+# Two-lane workload, outside signoff because the bench cannot set LANES.
+.PHONY: lanes2
+lanes2:
+	sh tb/run_lanes2.sh
+
+.PHONY: clean-slice clean-top
+clean-slice:
+	rm -rf $(BUILD)/cdd_slice
+clean-top:
+	rm -rf $(BUILD)/cdd_top
+
+# SIGN-OFF POWER SOURCES
+# The top's bumps as sign-off's power sources, from the floorplanned grid.
+# The norm memory's Liberty gives 0.1 mW less than its estimate.
+.PHONY: power-sources
+power-sources: $(BUILD)/cdd_top/stamps/floorplan.done
+	POWER_ODB=$(call results,cdd_top)/2_floorplan.odb POWER_SETUP=flow/cdd_top/setup.tcl \
+	  POWER_OUT=signoff/cdd_top.power.toml POWER_MACRO_MW="fakeram7_128x64=0.1" \
+	  openroad -no_init -no_splash -exit scripts/power_sources.tcl

@@ -73,15 +73,15 @@
       "+test=workload",
       "+test=r1",
       "+test=r2",
-      "+test=r4",
-      "+test=r5",
+      "+test=r4,mask_users",
+      "+test=r5,mask_switch",
       "+test=r6",
       "+test=resets",
       "+test=ports",
       "+test=mbist",
       "+test=mbist +macro_fault=u_norm_mem",
       "+test=mbist +macro_fault=g_slice[3].u_slice.*u_bank0 +macro_fault_value=0 +macro_fault_addr=254",
-      "+test=scaling"
+      "+test=scaling,mask_regs"
     ]
   },
   "spec": "doc/spec.rst",

@@ -192,8 +192,10 @@ covers the case. The bench runs of R19 and R22 belong to the patched bench
      - The mask bit is taken from the mask in use when the window is
        issued and carried with each (u,k) in the scaler's window queue, as
        the bank bit is.
-     - ``mask_switch``: bit 7 changed between two back-to-back RBs, every
-       estimate and residual beat checked against the model
+     - ``mask_users`` in the release 1.1 bench: bit 7 changed between
+       back-to-back RBs (0x7F, 0xFF, 0x7F), every estimate and residual
+       beat checked against the model; ``mask_switch`` for a write that
+       meets the bank switch
    * - R20
      - The ECO inserts cells on the routed top, the method that failed
        there three times. The hold repair of the ECO stage (38 delay cells)
@@ -229,8 +231,9 @@ covers the case. The bench runs of R19 and R22 belong to the patched bench
      - medium
      - ID and IDCODE become 0x2CDD0001, with the revision in the version
        field [31:28].
-     - ``idcode``: ID read through the register port and IDCODE through
-       the TAP after Test-Logic-Reset, both 0x2CDD0001 with bit 0 set
+     - ``mask_regs`` in the release 1.1 bench: ID read through the
+       register port and IDCODE through the TAP after Test-Logic-Reset,
+       both 0x2CDD0001 with bit 0 set
 
 The runs that cover R19 to R22 have not been made yet, and their figures
 stand as TBD(run).

@@ -88,6 +88,7 @@ def main():
     nets = {}
     count = [0]
     inverters = []
+    released = []
 
     def new_net(source):
         count[0] += 1
@@ -161,15 +162,31 @@ def main():
             if pin in ("D",) or (register in patch["new_registers"] and pin not in ("CLK", "QN")):
                 iterm = inst.findITerm(pin)
                 if iterm.getNet() is not None:
+                    driver = iterm.getNet().getFirstOutput()
+                    if driver is not None:
+                        released.append(driver)
                     iterm.disconnect()
                 iterm.connect(resolve(source))
 
+    # Old logic whose only load was a changed register's D pin is left in
+    # place, since no cell of release 1.0 is removed, but its output net goes:
+    # a net with a driver and no load has no route, and its old wires would
+    # still reach the D pin.
+    dead = 0
+    for iterm in released:
+        net = iterm.getNet()
+        if net is None or net.isSpecial() or net.getBTerms():
+            continue
+        if all(term.isOutputSignal() for term in net.getITerms()):
+            odb.dbNet.destroy(net)
+            dead += 1
     odb.write_db(db, out_odb)
     with open(flop_list, "w") as handle:
         for name, clock, note in flops:
             handle.write(f"{name} {clock} {note}".rstrip() + "\n")
     print(f"patch_apply: {len(patch['cells'])} logic cells, {len(inverters)} inverters, {len(patch['new_registers'])} registers, "
-          f"{count[0]} new nets, {len(patch['changed_registers'])} registers with a new D")
+          f"{count[0]} new nets, {len(patch['changed_registers'])} registers with a new D, "
+          f"{dead} old nets left without a load removed")
 
 
 main()

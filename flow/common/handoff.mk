@@ -14,7 +14,7 @@ handoff_top_results := $(BUILD)/cdd_top/results/asap7/cdd_top/$(TOP_VARIANT)
 handoff_results = $(if $(filter cdd_top,$(1)),$(handoff_top_results),$(call results,$(1)))
 handoff_variant = $(if $(filter cdd_top,$(1)),FLOW_VARIANT=$(TOP_VARIANT) \
   $(if $(filter eco,$(TOP_VARIANT)),HANDOFF_EXTRA_SDC=$(CURDIR)/flow/cdd_top_eco/user_mask.sdc))
-handoff_built := $(if $(filter base,$(TOP_VARIANT)),$(BUILD)/cdd_top/stamps/final.done,$(BUILD)/eco/stamps/final.done)
+handoff_built := $(if $(filter base,$(TOP_VARIANT)),$(BUILD)/cdd_top/stamps/final.done,$(BUILD)/cdd_top/stamps/eco_final.done)
 VIEWS_top := $(BUILD)/cdd_top/views$(handoff_suffix)
 HANDOFF := $(BUILD)/handoff$(handoff_suffix)
 
