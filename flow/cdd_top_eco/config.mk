@@ -22,3 +22,7 @@ export ECO_WIRE_CAP = 0.20
 # SCAN
 export ECO_CLK_CHAINS = 64 65 66 67 68 69 70
 export ECO_CTL_CHAINS = 71
+
+# ROUTING
+# Old wires on M1 and M2 this close (um) to a new cell are routed again.
+export ECO_WIRE_MARGIN = 0.05

@@ -174,7 +174,49 @@ proc make_room {block cells room_x room_y} {
   }
 }
 
+# Old clock wires on M1 and M2 near the cells become placement blockages
+# while they are legalized, so that no existing clock net has to be routed
+# again around a new cell.
+proc clock_blockages {block cells reach margin} {
+  set windows [lmap inst $cells {
+    set box [$inst getBBox]
+    list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+  }]
+  set blockages {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match eco_* [$net getName]] || [$net getWire] eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    while {[$paths getNextPath $path]} {
+      set shape [odb::dbWirePathShape]
+      while {[$paths getNextShape $shape]} {
+        set box [odb::dbWirePathShape_shape_get $shape]
+        set layer [odb::dbWirePathShape_layer_get $shape]
+        set layer [expr {$layer eq "NULL" ? "" : [$layer getName]}]
+        if {[$box isVia] && [$box getTechVia] ne "NULL"} {
+          set layer [[[$box getTechVia] getBottomLayer] getName]
+        }
+        if {$layer ni {M1 M2}} continue
+        foreach window $windows {
+          lassign $window x0 y0 x1 y1
+          if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $margin}] \
+              [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+            break
+          }
+        }
+      }
+    }
+  }
+  return $blockages
+}
+
 proc legalize {block cells} {
+  global dbu
+  set blockages [clock_blockages $block $cells [expr {20 * $dbu}] \
+    [expr {round($::env(ECO_WIRE_MARGIN) * $dbu)}]]
   set status [dict create]
   foreach inst [$block getInsts] {
     if {$inst in $cells} continue
@@ -187,6 +229,10 @@ proc legalize {block cells} {
   dict for {inst state} $status {
     $inst setPlacementStatus $state
   }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  utl::info FLW 958 "[llength $cells] cells legalized beside [llength $blockages] clock wire blockages"
 }
 
 make_room $block $added $room_x $room_y
@@ -615,12 +661,19 @@ check_placement -verbose
 # wires. Global routing then routes only nets without wires.
 set changed [changed_nets $base $block]
 
-# ACCESS HAZARDS
-# Detailed routing stops with DRT-1231 where an old wire meets its pin exactly
-# on a gcell line and the pin's access points all lie on the other side: a
-# worker whose box starts on that line takes the wire's end and the pin, but
-# none of its access points. The release's router leaves such ends at its own
-# worker edges. Their nets are routed again too.
+# OLD WIRES
+# Two kinds of old wire must be routed again with the changed nets, and their
+# nets get guides too:
+# - a wire on M1 or M2, or a via from them, over a new cell: the cells went
+#   into free sites that the release's routing crossed, and the router cannot
+#   move a net that has no guides (the second trial kept 157 shorts between
+#   such wires and the new flops' M2 pins and between them and new nets);
+# - a wire that meets its pin exactly on a gcell line while the pin's access
+#   points all lie on the other side: a worker whose box starts on that line
+#   takes the wire's end and the pin but none of its access points, and
+#   detailed routing stops with DRT-1231 (the first trial, on
+#   u_rsd_in.beat_data[109]_reg/SI). The release's router leaves such ends
+#   at its own worker edges.
 set grid [$block getGCellGrid]
 set lines_x [dict create]
 set lines_y [dict create]
@@ -629,6 +682,18 @@ foreach x [$grid getGridX] {
 }
 foreach y [$grid getGridY] {
   dict set lines_y $y 1
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set margin [expr {round($::env(ECO_WIRE_MARGIN) * $dbu)}]
+set cell_rows [dict create]
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set near [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  for {set row [expr {[lindex $near 1] / $row_height}]} {$row * $row_height < [lindex $near 3]} {incr row} {
+    dict lappend cell_rows $row $near
+  }
 }
 proc pin_boxes {net} {
   set boxes {}
@@ -658,34 +723,56 @@ proc pin_boxes {net} {
   }
   return $boxes
 }
-set hazards {}
 set routed [dict create]
 foreach net $changed {
   dict set routed $net 1
 }
-set handle [open $::env(REPORTS_DIR)/eco_access_hazards.txt w]
+set covering {}
+set hazards {}
+set handle [open $::env(REPORTS_DIR)/eco_old_wires.txt w]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $routed $net]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set ends {}
+  set over {}
   set paths [odb::dbWirePathItr]
   $paths begin $wire
   set path [odb::dbWirePath]
   while {[$paths getNextPath $path]} {
     set shape [odb::dbWirePathShape]
     while {[$paths getNextShape $shape]} {
+      set box [odb::dbWirePathShape_shape_get $shape]
+      set layer [odb::dbWirePathShape_layer_get $shape]
+      set layer [expr {$layer eq "NULL" ? "" : [$layer getName]}]
+      if {[$box isVia] && [$box getTechVia] ne "NULL"} {
+        set layer [[[$box getTechVia] getBottomLayer] getName]
+      }
+      if {$over eq "" && $layer in {M1 M2}} {
+        for {set row [expr {[$box yMin] / $row_height}]} {$row * $row_height <= [$box yMax]} {incr row} {
+          if {![dict exists $cell_rows $row]} continue
+          foreach near [dict get $cell_rows $row] {
+            lassign $near x0 y0 x1 y1
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+              set over [list [$box xMin] [$box yMin] $layer]
+              break
+            }
+          }
+          if {$over ne ""} break
+        }
+      }
       set point [odb::dbWirePathShape_point_get $shape]
       set x [$point getX]
       set y [$point getY]
-      if {![dict exists $lines_x $x] && ![dict exists $lines_y $y]} continue
-      set layer [odb::dbWirePathShape_layer_get $shape]
-      set box [odb::dbWirePathShape_shape_get $shape]
-      if {[$box isVia] && [$box getTechVia] ne "NULL"} {
-        set layer [[$box getTechVia] getBottomLayer]
+      if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
+        lappend ends [list $x $y $layer]
       }
-      lappend ends [list $x $y [$layer getName]]
     }
+  }
+  if {$over ne ""} {
+    puts $handle "[$net getName] over a new cell at [lrange $over 0 1] on [lindex $over 2]"
+    lappend covering $net
+    continue
   }
   if {![llength $ends]} continue
   set pins [pin_boxes $net]
@@ -694,7 +781,7 @@ foreach net [$block getNets] {
     foreach pin $pins {
       lassign $pin name x0 y0 x1 y1 iterm
       if {$name eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        puts $handle "[$net getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y $layer"
+        puts $handle "[$net getName] meets [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on a gcell line at $x $y on $layer"
         if {$net ni $hazards} {
           lappend hazards $net
         }
@@ -703,8 +790,8 @@ foreach net [$block getNets] {
   }
 }
 close $handle
-utl::info FLW 969 "[llength $hazards] nets meet a pin on a gcell line"
-set changed [concat $changed $hazards]
+utl::info FLW 969 "[llength $covering] old nets cross new cells on M1 or M2, [llength $hazards] meet a pin on a gcell line"
+set changed [concat $changed $covering $hazards]
 set handle [open $::env(REPORTS_DIR)/eco_nets.txt w]
 foreach net $changed {
   puts $handle [$net getName]

@@ -36,8 +36,12 @@ close $handle
 set flops [llength [lmap inst $added {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]]
 puts [format "ECO cells added %d (%d flops), cells moved %d, cells removed %d, fillers and decaps removed %d, nets rerouted %d" \
   [llength $added] $flops [llength $moved] [llength $removed] $spacers $rerouted]
+set failures {}
 foreach name [concat $moved $removed] {
   puts "ECO changed cell of release 1.0: $name"
+}
+if {[llength $moved] || [llength $removed]} {
+  lappend failures "[llength $moved] cells of release 1.0 moved and [llength $removed] removed"
 }
 
 # TIMING
@@ -96,8 +100,12 @@ foreach clock {clk ctl_clk} {
     if {[llength $new]} {
       set low [tcl::mathfunc::min {*}$new]
       set high [tcl::mathfunc::max {*}$new]
+      set inside [expr {$low >= [lindex $old 0] && $high <= [lindex $old end]}]
       append line [format "; %d new flops %.1f to %.1f ps, %s" [llength $new] $low $high \
-        [expr {$low >= [lindex $old 0] && $high <= [lindex $old end] ? "inside" : "OUTSIDE"}]]
+        [expr {$inside ? "inside" : "outside"}]]
+      if {!$inside} {
+        lappend failures "new $clock flops outside the top's window at $corner"
+      }
     }
     puts $line
   }
@@ -123,3 +131,12 @@ foreach {bits clock} [list $::env(ECO_CLK_CHAINS) clk $::env(ECO_CTL_CHAINS) ctl
   }
 }
 close $handle
+
+# VERDICT
+foreach failure $failures {
+  puts "ECO FAIL: $failure"
+}
+if {[llength $failures]} {
+  exit 1
+}
+puts "ECO PASS: no cell of release 1.0 moved or removed, new flops inside the window"
