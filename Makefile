@@ -282,7 +282,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views-slice || exit 1; \
 	$(MAKE) --no-print-directory signoff-slice > $(BUILD)/signoff_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) --no-print-directory eco-final || status=1; \
+	$(MAKE) --no-print-directory eco-final eco-report || status=1; \
 	wait $$slice || { echo "SIGNOFF FAIL: signoff-slice"; status=1; }; \
 	tail -n 40 $(BUILD)/signoff_slice.log; \
 	$(MAKE) --no-print-directory signoff-top-eco > $(BUILD)/signoff_top_eco.log 2>&1 & top=$$!; \
