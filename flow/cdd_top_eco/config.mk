@@ -26,3 +26,6 @@ export ECO_CTL_CHAINS = 71
 # ROUTING
 # Old wires on M1 and M2 this close (um) to a new cell are routed again.
 export ECO_WIRE_MARGIN = 0.05
+# The ECO's detailed route stops before the router's stubborn-tile passes,
+# which took 31 GB on the trial.
+export ECO_ROUTE_END_ITERATION = 5
