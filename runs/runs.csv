@@ -49,3 +49,4 @@ top_clock_trial1,2026-12-26,cdd_top,final (flow report),10.0,0,,0,0,,,,top_clock
 top_clock_trial2,2026-12-26,cdd_top,final (flow report),12.5,0,,0,0,,,,top_clock_balance.rst
 release2_slice,2026-12-26,cdd_slice,final,42.7,0,5.2,0,0,4691,70.6,32979,release_1_0.rst
 release2_top,2026-12-26,cdd_top,final,12.5,0,7.4,0,0,4461,77.9,31958,release_1_0.rst
+eco_trial,2026-12-27,cdd_top,ECO trial (final report),15.7,0,2.9,0,0,4482,77.9,32073,eco_trial.rst

@@ -26,6 +26,8 @@ export ECO_CTL_CHAINS = 71
 # ROUTING
 # Old wires on M1 and M2 this close (um) to a new cell are routed again.
 export ECO_WIRE_MARGIN = 0.05
-# The ECO's detailed route stops before the router's stubborn-tile passes,
-# which took 31 GB on the trial.
+# The ECO's detailed route ends after its sixth pass, the router's first
+# stubborn-tile pass. That pass takes memory by the markers left: on the third
+# trial, with 40 markers spread over the die, it was killed at 31 GB, and on
+# the fourth it cleared the last marker at 16 GB.
 export ECO_ROUTE_END_ITERATION = 5

@@ -24,15 +24,24 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [compare_cells $base $block] moved removed
+# Filler placement may give a new filler the name of a removed one, so a
+# filler or decap counts as kept only with its master and place.
 set spacers 0
 foreach old [$base getInsts] {
-  if {[[$old getMaster] getType] eq "CORE_SPACER" && [$block findInst [$old getName]] eq "NULL"} {
+  if {[[$old getMaster] getType] ne "CORE_SPACER"} continue
+  set inst [$block findInst [$old getName]]
+  if {$inst eq "NULL" || [$inst getLocation] ne [$old getLocation] ||
+      [[$inst getMaster] getName] ne [[$old getMaster] getName]} {
     incr spacers
   }
 }
-set handle [open $::env(REPORTS_DIR)/eco_nets.txt]
-set rerouted [llength [lsearch -all -inline -not -exact [split [read $handle] \n] {}]]
-close $handle
+# The release database itself has no list, and reports the figures before.
+set rerouted 0
+if {[file exists $::env(REPORTS_DIR)/eco_nets.txt]} {
+  set handle [open $::env(REPORTS_DIR)/eco_nets.txt]
+  set rerouted [llength [lsearch -all -inline -not -exact [split [read $handle] \n] {}]]
+  close $handle
+}
 set flops [llength [lmap inst $added {expr {[[$inst getMaster] isSequential] ? $inst : [continue]}}]]
 puts [format "ECO cells added %d (%d flops), cells moved %d, cells removed %d, fillers and decaps removed %d, nets rerouted %d" \
   [llength $added] $flops [llength $moved] [llength $removed] $spacers $rerouted]

@@ -20,7 +20,7 @@ close $handle
 # between them and the rails or their neighbours (9 on M1, 30 on M2, 1 on
 # V5), on untouched nets far from any new cell, in geometry that passed
 # sign-off's DRC in release 1.0. It cannot mend them without guides, ran into
-# its stubborn-tile passes and was killed at 31 GB. Untouched nets drop their
+# a stubborn-tile pass and was killed at 31 GB. Untouched nets drop their
 # rule for the detailed route and take it back after, so new wires beside
 # them keep only the default spacing.
 set held {}
@@ -34,8 +34,8 @@ utl::info FLW 971 "[llength $held] untouched nets hold their non-default rule ba
 
 # DETAILED ROUTE
 # Nets with wires stay as they are, and the router routes those that global
-# routing gave guides, with the flow's options and antenna repair. The last
-# pass is ECO_ROUTE_END_ITERATION, before the router's stubborn-tile passes.
+# routing gave guides, with the flow's options and antenna repair, up to pass
+# ECO_ROUTE_END_ITERATION.
 set report $::env(REPORTS_DIR)/5_route_drc.rpt
 set arguments [list -output_drc $report \
   -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
