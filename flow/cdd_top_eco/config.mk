@@ -12,8 +12,9 @@ export ECO_ROOM_Y = 0.6
 
 # CLOCK TREE
 # New flops hang on leaf buffers of their own, each fed from a branch net.
-# The leaf cell is the smallest of the tree's buffers. The wire capacitance
-# (fF/um) of a new net is what extraction gives the top's short clock nets.
+# The leaf cell is the smallest of the tree's buffers. A new net is taken at
+# this wire capacitance per um of half perimeter: the trial's new clock nets
+# extracted at 0.19 to 0.27 fF/um, the longest highest.
 export ECO_LEAF_CELL = BUFx4_ASAP7_75t_L
 export ECO_LEAF_FANOUT = 16
 export ECO_LEAF_SPAN = 40
@@ -24,7 +25,8 @@ export ECO_CLK_CHAINS = 64 65 66 67 68 69 70
 export ECO_CTL_CHAINS = 71
 
 # ROUTING
-# Old wires on M1 and M2 this close (um) to a new cell are routed again.
+# Old wires on M1 and M2 this close (um) to a new cell are routed again, and
+# old clock wires keep new cells this far away.
 export ECO_WIRE_MARGIN = 0.05
 # The ECO's detailed route ends after its sixth pass, the router's first
 # stubborn-tile pass. That pass takes memory by the markers left: on the third

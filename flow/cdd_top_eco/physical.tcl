@@ -121,6 +121,7 @@ for {set round 0} {$round < 50} {incr round} {
   }
   set position $next
 }
+
 # A start inside a slice or memory moves to the nearest side of it.
 set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
 dict for {inst point} $position {
