@@ -39,8 +39,9 @@ export ECO_CTL_CHAINS = 71
 # Old wires on M1 and M2 this close (um) to a new cell are routed again, and
 # old clock wires keep new cells this far away.
 export ECO_WIRE_MARGIN = 0.05
-# The ECO's detailed route ends after its sixth pass, the router's first
-# stubborn-tile pass. That pass takes memory by the markers left: on the third
-# trial, with 40 markers spread over the die, it was killed at 31 GB, and on
-# the fourth it cleared the last marker at 16 GB.
-export ECO_ROUTE_END_ITERATION = 5
+# The ECO's detailed route ends after its eleventh pass. Stubborn-tile
+# passes take memory by the markers left: on the third trial, with 40
+# markers spread over the die, one was killed at 31 GB, and on the fourth
+# the first cleared the last marker at 16 GB. The real patch has four times
+# the trial's cells, so it gets five passes more than the trial needed.
+export ECO_ROUTE_END_ITERATION = 10
