@@ -699,7 +699,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set margin [expr {round($::env(ECO_WIRE_MARGIN) * $dbu)}]
 set cell_rows [dict create]
 foreach inst [$block getInsts] {
-  if {![string match eco_* [$inst getName]]} continue
+  if {![new_cell [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   set near [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
