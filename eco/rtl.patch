@@ -269,27 +269,29 @@ diff -ruN a/rtl/cdd_sequencer.sv b/rtl/cdd_sequencer.sv
    output logic                  win_batch,
    output logic                  win_bank,
    output logic                  win_last,
-+  output logic                  win_mask,        // the issued user takes part
++  output logic                  win_mask,        // the queued window's user takes part
 +
 +  input  logic [7:0]            mask_pending,
  
    output logic                  err_nochn,
    output logic                  err_unused,
-@@ -215,6 +218,32 @@
+@@ -215,6 +218,34 @@
      end
    end
  
 +  // USER MASK
 +  // The mask in use changes only at the first symbol of a resource block on
-+  // the other bank pair, or at the first symbol after a reset. The window
-+  // issued in that cycle already takes the new mask.
++  // the other bank pair, or at the first symbol after a reset, at the edge
++  // that issues that symbol's first window. win_mask is read from it in the
++  // cycle of win_valid, when the scaler queues the window, so every window
++  // takes the mask of its own block. Read from start, it was 176 ps short of
++  // setup at SS on the ECO'd top.
 +  logic [7:0] mask_in_use;
 +  logic       mask_loaded;
 +  logic       take_mask;
-+  logic [7:0] issue_mask;
 +
 +  assign take_mask = start && (run_swap || !mask_loaded);
-+  assign issue_mask = take_mask ? mask_pending : mask_in_use;
++  assign win_mask = mask_in_use[win_user];
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -308,14 +310,6 @@ diff -ruN a/rtl/cdd_sequencer.sv b/rtl/cdd_sequencer.sv
    // TIMERS
    // tail covers the read of the last window's final word and the flag
    // delay, so a drop never sees a region flag that the last window is about
-@@ -293,6 +322,7 @@
-       win_batch <= start ? head_batch : current_batch;
-       win_bank <= start ? (run_swap ? !live : live) : current_bank;
-       win_last <= (issue_user == 3'd7);
-+      win_mask <= issue_mask[issue_user];
-     end
-   end
- 
 diff -ruN a/rtl/cdd_top.sv b/rtl/cdd_top.sv
 --- a/rtl/cdd_top.sv
 +++ b/rtl/cdd_top.sv
