@@ -247,7 +247,7 @@ implementation and offers no SAMPLE/PRELOAD or EXTEST.
      - Data register
    * - 0b0001
      - ``IDCODE``
-     - 32 bits, 0x1CDD0001, selected after reset
+     - 32 bits, 0x1CDD0001 (release 1.1: 0x2CDD0001), selected after reset
    * - 0b1000
      - ``BIST_CTRL``
      - 2 bits, [0] select, [1] start
@@ -448,6 +448,27 @@ figure that depends on them is an estimate:
 * The top's own timing, its SDC and its Liberty see each slice through the
   slice's Liberty model. The flat timing check, on both netlists with their
   parasitics, is the reference for paths between the levels.
+
+Release 1.1
+-----------
+
+Release 1.1 is not signed off yet (``runs/eco_1_1.rst``). It changes the
+block at its registers only: pins, outline, abstract and budgets stay as
+in release 1.0.
+
+- ``USER_MASK`` at byte address 0x14: bits [7:0], one bit a user, reset
+  0xFF by the control reset, read-write. A user whose bit is 0 gets a zero
+  delta at every subcarrier, so its estimates keep their start value and
+  the residual passes it unchanged, while the sweep and the streams keep
+  their timing. A write takes effect at the next resource block's first
+  symbol on the other bank pair, and is acknowledged once the core has
+  taken it (interface note, section User mask).
+- ``ID`` and the TAP's ``IDCODE`` read 0x2CDD0001, the revision in bits
+  [31:28], bit 0 still 1.
+- Scan: the new flops join chains of their own clock, so that on the first
+  ECO'd top chain 64 holds 559 flops, chain 65 559, chain 68 555 and chain
+  71 169; the other chains keep their lengths, and the longest chain is
+  still a slice's 692.
 
 Open items
 ----------

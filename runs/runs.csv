@@ -50,3 +50,7 @@ top_clock_trial2,2026-12-26,cdd_top,final (flow report),12.5,0,,0,0,,,,top_clock
 release2_slice,2026-12-26,cdd_slice,final,42.7,0,5.2,0,0,4691,70.6,32979,release_1_0.rst
 release2_top,2026-12-26,cdd_top,final,12.5,0,7.4,0,0,4461,77.9,31958,release_1_0.rst
 eco_trial,2026-12-27,cdd_top,ECO trial (final report),15.7,0,2.9,0,0,4482,77.9,32073,eco_trial.rst
+rebuild_1_0_slice,2026-12-27,cdd_slice,final (identical to release2_slice),42.7,0,5.2,0,0,4691,70.6,32979,eco_1_1.rst
+rebuild_1_0_top,2026-12-27,cdd_top,final (identical to release2_top),12.5,0,7.4,0,0,4461,77.9,31958,eco_1_1.rst
+eco_1_1_f6a1f7f,2026-12-27,cdd_top,ECO detailed route (31 markers),,,,0,31,,,,eco_1_1.rst
+eco_1_1_aec9bef,2026-12-27,cdd_top,ECO final (sign-off),-175.8,-340.5,6.4,0,0,4516,77.9,32446,eco_1_1.rst

@@ -72,19 +72,19 @@ reason = "BIST status and core status are levels read by the TAP and the registe
 
 # FROZEN
 # The ECO against the routed top of release 1.0. Filler and decap cells
-# (FILLER_*) that covered the sites of new cells are taken out, and the
-# others return where they were; reports/asap7/cdd_top/eco/eco_spacers_removed.txt
-# lists each one taken out with the new cell over it. The clock tree keeps
-# every cell, place and sink of release 1.0, and gains the new flops with
-# the leaf and pad buffers that clock them.
+# that covered the sites of new cells are taken out, and the others return
+# where they were; reports/asap7/cdd_top/eco/eco_spacers_removed.txt lists
+# each one taken out with the new cell over it (the check does not count
+# fillers). The clock tree keeps every cell, place and sink of release 1.0,
+# and gains the new flops with the leaf and pad buffers that clock them.
 [frozen]
 start = "$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "eco_clock_leaf_*", "eco_clock_pad_*", "mask_ack_reg", "mask_req_reg", "mask_pending*",
+except = ["eco_clock_leaf_*", "eco_clock_pad_*", "mask_ack_reg", "mask_req_reg", "mask_pending*",
   "u_mask.*", "u_reg_port.mask_ack_s_reg", "u_reg_port.state[5]_reg", "u_reg_port.state[6]_reg",
   "u_reg_port.u_mask_ack_sync.*", "u_scaler.queue_mask*", "u_scaler.read_mask_reg", "u_scaler.win_mask_reg",
   "u_seq.mask_in_use*", "u_seq.mask_loaded_reg"]
-reason = "fillers and decaps make room for the ECO's cells in free sites; the user mask's 39 new flops and their leaf and pad buffers join the clock tree"
+reason = "the user mask's new flops and the leaf and pad buffers that clock them join the clock tree"
 
 # ECO TARGETS
 # The patch of the synthesized RTL has 467 cells (39 flops, 391 gates and 37

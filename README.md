@@ -9,6 +9,38 @@ SystemVerilog RTL to GDS, as eight copies of one hardened antenna slice
 (`cdd_slice`, one complex MAC lane) around a top spine (`cdd_top`) with 26
 SRAM macros.
 
+## Release 1.1, in progress
+
+Release 1.1 adds the register USER_MASK (0x14), by which a chip runs a
+resource block with fewer than eight scheduled users, and moves ID and the
+TAP's IDCODE to 0x2CDD0001. It is made as a functional ECO on the routed
+top of release 1.0: the RTL and bench changes are the patches in `eco/`,
+which `make eco-src` applies to a copy, and `flow/cdd_top_eco/` holds the
+ECO's scripts (the functional patch derived from the patched RTL's
+synthesis, new cells in free sites with every cell of release 1.0 kept in
+place, leaf clock buffers, scan splicing and routing of the changed nets).
+`signoff/cdd_top_eco.toml` signs off the ECO'd top with the top's locked
+limits, a `[frozen]` table against release 1.0 and the ECO's goals.
+
+Release 1.1 is not signed off. The first whole run (`runs/eco_1_1.rst`,
+commit `aec9bef`) routed the ECO clean and passed equivalence, the patched
+bench, coverage, mutants, the frozen table, the ECO's goals, DRC, LVS and
+the drop, but missed setup at SS by 175.8 ps on the window's mask bit and
+by up to 25.7 ps on the scaler's products, and Liberty's slew limit on 63
+pins of new cells. The mask bit's path is fixed in the RTL patch since;
+the loads that the patch puts on nets of release 1.0 still need repair in
+the ECO's physical steps. The trial insertion that came first is in
+`runs/eco_trial.rst`.
+
+| ECO figure | Goal | First run (`aec9bef`) |
+|---|---|---|
+| Cells of release 1.0 moved, removed, resized | 0 | 0, 0, 0 (sign-off `frozen`) |
+| Cells added | at most 560 | 488: 467 of the patch, 21 clock buffers |
+| Nets routed again | at most 1,400 | 1,347 |
+| Router violations, DRC, LVS | none | 0, pass, pass |
+| Setup, hold | >= 0 | -175.8 ps at SS; hold +6.4 ps at FF |
+| Equivalence with the patched RTL | pass | pass |
+
 ## Release 1.0
 
 Release 1.0 is commit `0dc18bb`. `make NUM_CORES=12 signoff` ran once
@@ -109,35 +141,43 @@ The flow needs the tools installed on the development machine:
     make ci
 
 runs what CI runs on every landing (`.ci/run` installs what is missing and
-calls it): the sign-off lock, design, bench, coverage and mutant checks on
-both levels, the early constraint checks, the slice through global
-placement and its clock-tree abstract, the floorplan and scan target check
-(with the die, channels and aspect), the tests of the project's own checks
-and of the hand-off check, the four-state reset check and the SLVT share.
-A fresh clone of `c4243fd` (the release commit with its records) took
-23 min 55 s at the default six threads on an otherwise idle machine, and
-one of the release commit `0dc18bb` 34 min 32 s with `NUM_CORES=3` beside
-the release build. Build outputs go under `build/`, which may be a link to
+calls it): the sign-off lock, design and bench checks on both levels and
+on the ECO'd top's design (the patched RTL and bench), coverage and
+mutants on the slice and on the patched top, the early constraint checks
+(the patched top's on its synthesis), the slice through global placement
+and its clock-tree abstract, the floorplan and scan target check (with the
+die, channels and aspect), the tests of the project's own checks, of the
+ECO's patch derivation and of the hand-off check, the four-state reset
+check and the SLVT share. A fresh clone of `f6a1f7f` took 37 min 2 s with
+`NUM_CORES=3` beside the release 1.1 attempt's ECO route; a fresh clone of
+release 1.0's `c4243fd` took 23 min 55 s at the default six threads on an
+otherwise idle machine. Build outputs go under `build/`, which may be a link to
 a scratch disk.
 
 ## Sign-off
 
     make signoff
 
-builds both levels from a clean checkout to GDS (the slice, its views, the
-top), runs `signoff run` whole on the slice and then the top, runs the
-project's own checks (`make own-checks`: scan shift, four-state reset on
-the final netlists, SLVT share, flat timing, clock insertion and skew, the
-drop maps, MBIST on the final netlists) and writes the hand-off views
-(`make handoff`: GDS, LEF and netlist of both levels, with Liberty and SPEF
-a corner and a plain SDC a mode and corner, in `build/handoff`, each checked
-by loading it). It fails where any part fails. The slice's sign-off run
-goes beside the top's build, and the top's beside the own checks.
-The release run took 3 h 8 min 57 s at 12 threads (`runs/release_1_0.rst`).
+builds both levels from a clean checkout to GDS as release 1.0 (the slice,
+its views, the top), applies the ECO of release 1.1 to the routed top
+(`make eco-final eco-report`), runs `signoff run` whole on the slice and on
+the ECO'd top, runs the project's own checks on the ECO'd top (`make
+own-checks`: scan shift, four-state reset on the final netlists, SLVT
+share, flat timing, clock insertion and skew, the drop maps, MBIST on the
+final netlists) and writes the hand-off views from it (`make handoff
+TOP_VARIANT=eco`: GDS, LEF and netlist of both levels, with Liberty and
+SPEF a corner and a plain SDC a mode and corner, in `build/handoff_eco`,
+each checked by loading it). It fails where any part fails.
+`make signoff-top` still signs off release 1.0's top, and the own checks
+and hand-off read release 1.0's top with `TOP_VARIANT=base`, the default
+when they are run alone. The release 1.0 run took 3 h 8 min 57 s at 12
+threads (`runs/release_1_0.rst`).
 
 Other targets: `make place-slice`, `make cts-slice`, `make route-slice`,
 `make views-slice`, `make place-top`, `make cts-top`, `make route-top`,
-`make final-top`, `make images`, `make ir-early-top`, `make power-sources`
+`make final-top`, `make eco-src`, `make eco-synth`, `make eco-patch`,
+`make eco-final`, `make eco-report`, `make eco-trial` (the trial insertion),
+`make images`, `make ir-early-top`, `make power-sources`
 (sign-off's bump feed points from the top's floorplan), `make lanes2` (the
 workload at two lanes), and the own checks one by one: `make xcheck`,
 `make xcheck-final`, `make slvt`, `make scan-shift`, `make flat-timing`,
