@@ -208,7 +208,7 @@ covers the case. The bench runs of R19 and R22 belong to the patched bench
        register port on the release 1.0 database comes first. ``DRT-1231``
        is diagnosed and handled before the ECO's layout steps are fixed.
      - The trial insertion (``runs/eco_trial.rst``); the ECO's detailed
-       routing with 0 violations (TBD(run))
+       routing: 0 violations on the first ECO'd top (``runs/eco_1_1.rst``)
    * - R21
      - About 20 new ``clk`` flops, 16 of them on one existing leaf, add
        7.2 fF of pins and 4.3 fF of wire to a leaf driver weakened to
@@ -221,8 +221,11 @@ covers the case. The bench runs of R19 and R22 belong to the patched bench
        net and padded into the top's window. No existing leaf takes more
        load and no tree buffer changes.
      - ``make clock-insertion`` and ``make flat-timing`` on the ECO'd top,
-       with the ECO's goals in ``signoff/cdd_top_eco.toml``: skew TBD(run)
-       at SS and FF, flat setup at SS and hold at FF TBD(run)
+       with the ECO's goals in ``signoff/cdd_top_eco.toml``: on the first
+       ECO'd top skew 87.2 ps at SS and 61.2 ps at FF (86.8 and 61.3 in
+       release 1.0) and flat hold +5.2 ps at FF (unchanged); flat setup
+       -175.8 ps at SS, on the window's mask bit, whose path the RTL patch
+       has changed since (``runs/eco_1_1.rst``)
    * - R22
      - An ID of 0x1CDD0002 for release 1.1 breaks the TAP's IDCODE, which
        captures the same constant. Bit 0 would be 0, so a boundary-scan
@@ -235,5 +238,5 @@ covers the case. The bench runs of R19 and R22 belong to the patched bench
        register port and IDCODE through the TAP after Test-Logic-Reset,
        both 0x2CDD0001 with bit 0 set
 
-The runs that cover R19 to R22 have not been made yet, and their figures
-stand as TBD(run).
+The bench runs of R19 and R22 pass on the patched RTL. The ECO of release
+1.1 is not signed off yet (``runs/eco_1_1.rst``).

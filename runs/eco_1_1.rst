@@ -148,4 +148,39 @@ Causes and what followed
 Own checks on the ECO'd top
 ---------------------------
 
-OWN_CHECKS_PLACEHOLDER
+``make signoff`` ran the own checks on the ECO'd top beside its sign-off
+run, with ``TOP_VARIANT=eco``. The session ended while MBIST on the final
+netlists was running, so MBIST, the drop maps and the hand-off views of the
+ECO'd top were not finished in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0
+     - ECO'd top (``aec9bef``)
+   * - scan shift
+     - 72 chains flush
+     - 72 chains flush (64: 559, 65: 559, 68: 555, 71: 169 flops)
+   * - four-state reset (``xcheck-final``)
+     - pass, 20 probes
+     - pass, 20 probes, ID reads 0x2CDD0001
+   * - SLVT share, top
+     - 9.8%
+     - 9.77%
+   * - flat timing, setup at SS
+     - +12.5 ps
+     - -175.8 ps in func and mbist (TNS -340.5 ps), the paths of the
+       sign-off run; shift passes
+   * - flat timing, hold at FF
+     - +5.2 ps
+     - +5.2 ps (inside a slice, as before)
+   * - whole-chip skew, SS and FF
+     - 86.8 ps, 61.3 ps
+     - 87.2 ps, 61.2 ps (clock insertion passes)
+   * - insertion at SS
+     - at most 462.4 ps
+     - at most 464.5 ps
+   * - top sinks' span at SS, top against slices at FF
+     - 34.0 ps, 13.7 ps ahead
+     - 30.2 ps, 13.8 ps ahead (goals 30 and 10 ps)

@@ -27,7 +27,11 @@ commit `aec9bef`) routed the ECO clean and passed equivalence, the patched
 bench, coverage, mutants, the frozen table, the ECO's goals, DRC, LVS and
 the drop, but missed setup at SS by 175.8 ps on the window's mask bit and
 by up to 25.7 ps on the scaler's products, and Liberty's slew limit on 63
-pins of new cells. The mask bit's path is fixed in the RTL patch since;
+pins of new cells. On the ECO'd top, scan shift, the four-state reset
+check, the SLVT share and clock insertion pass (skew 87.2 ps at SS and
+61.2 ps at FF), flat timing fails setup at SS as sign-off does, and MBIST,
+the drop maps and the hand-off views were not finished in that run. The
+mask bit's path is fixed in the RTL patch since;
 the loads that the patch puts on nets of release 1.0 still need repair in
 the ECO's physical steps. The trial insertion that came first is in
 `runs/eco_trial.rst`.
