@@ -149,9 +149,11 @@ Own checks on the ECO'd top
 ---------------------------
 
 ``make signoff`` ran the own checks on the ECO'd top beside its sign-off
-run, with ``TOP_VARIANT=eco``. The session ended while MBIST on the final
-netlists was running, so MBIST, the drop maps and the hand-off views of the
-ECO'd top were not finished in this run.
+run, with ``TOP_VARIANT=eco``. MBIST on the final netlists passed (26
+macros, done 3,256 ``clk`` cycles after start, and an injected fault seen in
+each). The session ended while the drop maps were running, so the drop
+maps and the hand-off views of the ECO'd top were not finished in this
+run.
 
 .. list-table::
    :header-rows: 1

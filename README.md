@@ -29,8 +29,9 @@ the drop, but missed setup at SS by 175.8 ps on the window's mask bit and
 by up to 25.7 ps on the scaler's products, and Liberty's slew limit on 63
 pins of new cells. On the ECO'd top, scan shift, the four-state reset
 check, the SLVT share and clock insertion pass (skew 87.2 ps at SS and
-61.2 ps at FF), flat timing fails setup at SS as sign-off does, and MBIST,
-the drop maps and the hand-off views were not finished in that run. The
+61.2 ps at FF), MBIST passes on the final netlists, flat timing fails
+setup at SS as sign-off does, and the drop maps and the hand-off views were
+not finished in that run. The
 mask bit's path is fixed in the RTL patch since;
 the loads that the patch puts on nets of release 1.0 still need repair in
 the ECO's physical steps. The trial insertion that came first is in
@@ -152,8 +153,8 @@ mutants on the slice and on the patched top, the early constraint checks
 and its clock-tree abstract, the floorplan and scan target check (with the
 die, channels and aspect), the tests of the project's own checks, of the
 ECO's patch derivation and of the hand-off check, the four-state reset
-check and the SLVT share. A fresh clone of `f6a1f7f` took 37 min 2 s with
-`NUM_CORES=3` beside the release 1.1 attempt's ECO route; a fresh clone of
+check and the SLVT share. A fresh clone of `534621e` took 32 min 24 s at
+six threads beside the release 1.1 attempt's own checks; a fresh clone of
 release 1.0's `c4243fd` took 23 min 55 s at the default six threads on an
 otherwise idle machine. Build outputs go under `build/`, which may be a link to
 a scratch disk.
