@@ -151,9 +151,9 @@ Own checks on the ECO'd top
 ``make signoff`` ran the own checks on the ECO'd top beside its sign-off
 run, with ``TOP_VARIANT=eco``. MBIST on the final netlists passed (26
 macros, done 3,256 ``clk`` cycles after start, and an injected fault seen in
-each). The session ended while the drop maps were running, so the drop
-maps and the hand-off views of the ECO'd top were not finished in this
-run.
+each). The run was stopped while the drop maps were running, at 04:07,
+to land this work within the session, so the drop maps and the hand-off
+views of the ECO'd top were not finished in this run.
 
 .. list-table::
    :header-rows: 1
