@@ -18,6 +18,11 @@ SDC_cdd_slice ?= flow/cdd_slice/flow.sdc
 SDC_cdd_top ?= flow/cdd_top/flow.sdc
 
 RTL := $(sort $(wildcard rtl/*.sv))
+# The RTL that each level's synthesis reads: the slice reads its own modules
+# (SLICE_MODULES of its config.mk), the top every file.
+RTL_cdd_slice := $(patsubst %,rtl/%.sv,$(shell sed -n '/^SLICE_MODULES/,/^export/p' flow/cdd_slice/config.mk \
+  | grep -o 'cdd_[a-z0-9_]*'))
+RTL_cdd_top := $(RTL)
 STAMP := $(PYTHON) scripts/stamp.py
 
 # ORFS
@@ -37,7 +42,7 @@ FORCE:
 # database, so a change restarts the flow where it takes effect.
 define block_stages
 $(BUILD)/$(1)/stamps/synth.hash: FORCE
-	@$(STAMP) $$@ $(RTL) flow/common/synth.tcl --section flow/$(1)/config.mk: \
+	@$(STAMP) $$@ $(RTL_$(1)) flow/common/synth.tcl --section flow/$(1)/config.mk: \
 	  --section flow/$(1)/config.mk:LIBRARIES --section flow/$(1)/config.mk:SYNTHESIS \
 	  --value "LANES=$(LANES)" --value "$(DONT_USE_CELLS)"
 

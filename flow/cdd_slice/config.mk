@@ -21,8 +21,12 @@ export SDC_FILE ?= $(BLOCK_DIR)/func.sdc
 
 # SYNTHESIS
 export CORNER = WC
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/cdd_pkg.sv \
-                       $(filter-out %/cdd_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# The slice's own modules only, so that a change of the top's RTL leaves the
+# slice's stages as they are (the Makefile hashes the same list).
+SLICE_MODULES = cdd_pkg cdd_slice cdd_slice_ctrl cdd_slice_bist cdd_march cdd_lane \
+                cdd_csa_tree cdd_delay_line cdd_clock_gate cdd_out_buf cdd_stage_buf \
+                cdd_ram_256x64 cdd_rf_128x64
+export VERILOG_FILES = $(foreach module,$(SLICE_MODULES),$(PROJECT_DIR)/rtl/$(module).sv)
 export LANES ?= 1
 export SYNTH_DEFINES = CDD_LANES=$(LANES)
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/common/synth.tcl
