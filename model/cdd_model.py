@@ -286,23 +286,23 @@ def unpack_estimates(words):
 class Receiver:
     """Alignment rules of one stream input, from a core reset on. Yields an
     event per symbol or load begun (good, dropped or incomplete) and one per
-    item discarded while waiting for first."""
+    item discarded while waiting for first. Units are numbered from
+    first_index, and index is the number of the next one."""
 
-    def __init__(self, items, length):
+    def __init__(self, items, length, first_index=0):
         self.items = items
         self.length = length
+        self.index = first_index
         self.consumed = 0
 
     def __iter__(self):
-        index = 0
         unit = None
         rb = None
         for item in self.items:
             self.consumed += 1
             if item.first:
                 if unit is not None:
-                    yield Event("dropped", index, rb, None)
-                    index += 1
+                    yield self.unit_event("dropped", rb)
                 unit = []
                 rb = item.rb
             elif unit is None:
@@ -312,16 +312,18 @@ class Receiver:
             unit.append(item.data)
             beat = len(unit) - 1
             if beat == self.length - 1 and item.last:
-                yield Event("good", index, rb, unit)
-                index += 1
+                yield self.unit_event("good", rb, unit)
                 unit = None
             elif beat == self.length - 1 or item.last:
-                yield Event("dropped", index, rb, None)
-                index += 1
+                yield self.unit_event("dropped", rb)
                 unit = None
 
         if unit is not None:
-            yield Event("incomplete", index, rb, None)
+            yield self.unit_event("incomplete", rb)
+
+    def unit_event(self, kind, rb, data=None):
+        self.index += 1
+        return Event(kind, self.index - 1, rb, data)
 
 
 # BANK SELECTION
@@ -339,8 +341,15 @@ class BankPair:
 
 
 class Chip:
-    """Order-level behaviour of one chip from a core reset: both receivers,
-    bank selection and the sweep of every symbol that runs.
+    """Order-level behaviour of one chip from a reset that clears the bank
+    pairs: both receivers, bank selection and the sweep of every symbol that
+    runs.
+
+    resets lists the core resets alone, each as the numbers of residual and
+    channel items that the chip has taken before it. Every symbol before
+    that point has left the chip. The reset clears the sticky errors and
+    both receivers, so a symbol or load in flight is lost and its tail is
+    discarded, while the bank pairs keep their blocks.
 
     masks is the user mask of every block: one value for all, or a list of
     (rb, mask) with one entry per bank switch in order. USER_MASK is copied
@@ -348,11 +357,12 @@ class Chip:
     entry stands for the value written before that switch and after the
     one before it."""
 
-    def __init__(self, chn_items, rsd_items, trace=None, masks=FULL_MASK):
-        self.chn = Receiver(chn_items, LOAD_WORDS)
-        self.rsd = Receiver(rsd_items, SYMBOL_BEATS)
-        self.chn_total = len(chn_items)
-        self.loads = iter(self.chn)
+    def __init__(self, chn_items, rsd_items, trace=None, masks=FULL_MASK, resets=()):
+        self.chn_items = chn_items
+        self.rsd_items = rsd_items
+        self.resets = list(resets)
+        self.chn = None
+        self.loads = iter(())
         self.trace = trace
         self.pairs = [BankPair(), BankPair()]
         self.live = None
@@ -433,6 +443,36 @@ class Chip:
         self.block_log.append((rb, self.mask))
 
     def run(self):
+        ends = self.resets + [(len(self.rsd_items), len(self.chn_items))]
+        rsd_from, chn_from = 0, 0
+        symbols, loads = 0, 0
+        for number, (rsd_to, chn_to) in enumerate(ends):
+            if not (rsd_from <= rsd_to <= len(self.rsd_items) and chn_from <= chn_to <= len(self.chn_items)):
+                raise ValueError(f"reset after {rsd_to} residual and {chn_to} channel items is out of order")
+            if number:
+                self.errors = 0
+            self.chn = Receiver(self.chn_items[chn_from:chn_to], LOAD_WORDS, loads)
+            self.loads = iter(self.chn)
+            self.rsd = Receiver(self.rsd_items[rsd_from:rsd_to], SYMBOL_BEATS, symbols)
+            self.run_segment()
+
+            # Words behind an unused block wait on chn_in_ready and are never
+            # taken. Before a reset they are lost.
+            self.fill()
+            self.chn_blocked = chn_to - chn_from - self.chn.consumed
+            if number < len(self.resets):
+                for item in self.chn_items[chn_from + self.chn.consumed:chn_to]:
+                    if item.first:
+                        self.load_log.append([self.chn.index, item.rb, "lost"])
+                        self.chn.index += 1
+            symbols, loads = self.rsd.index, self.chn.index
+            rsd_from, chn_from = rsd_to, chn_to
+
+        if self.schedule is not None and len(self.schedule) != len(self.block_log):
+            raise ValueError(f"masks are given for {len(self.schedule)} blocks, but {len(self.block_log)} swap in")
+        return self
+
+    def run_segment(self):
         for event in self.rsd:
             if event.kind == "discarded":
                 self.discarded["rsd"] += 1
@@ -460,13 +500,6 @@ class Chip:
                 self.rsd_out.append(Item(b == 0, b == SYMBOL_BEATS - 1, event.rb, beat))
             for w, word in enumerate(pack_estimates(est_i, est_q)):
                 self.est_out.append(Item(False, w == EST_WORDS - 1, event.rb, word))
-
-        # Words behind an unused block wait on chn_in_ready and are never taken.
-        self.fill()
-        self.chn_blocked = self.chn_total - self.chn.consumed
-        if self.schedule is not None and len(self.schedule) != len(self.block_log):
-            raise ValueError(f"masks are given for {len(self.schedule)} blocks, but {len(self.block_log)} swap in")
-        return self
 
 
 # FILES
@@ -512,6 +545,26 @@ def write_masks(path, masks, header=None):
     Path(path).write_text("".join(line + "\n" for line in lines))
 
 
+def read_resets(path):
+    """(residual items, channel items) taken before each core reset, from
+    'RSD CHN' lines in decimal."""
+    resets = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2 or not all(field.isdigit() for field in fields):
+            raise ValueError(f"{path}:{number}: expected 'RSD CHN' in decimal")
+        resets.append((int(fields[0]), int(fields[1])))
+    return resets
+
+
+def write_resets(path, resets, header=None):
+    lines = [header] if header else []
+    lines += [f"{rsd} {chn}" for rsd, chn in resets]
+    Path(path).write_text("".join(line + "\n" for line in lines))
+
+
 def write_trace(path, trace):
     lines = []
     for index, rb, records in trace:
@@ -524,19 +577,21 @@ def write_trace(path, trace):
 
 def run_case(folder, generator="model/cdd_model.py", trace_path=None, mask=None):
     """Expected outputs of a case folder. The user mask of each block is
-    mask where given, else taken from the folder's mask.txt, else 0xFF. A folder
-    whose residual input begins with a comment line gets one on every file
-    written, naming the generator."""
+    mask where given, else taken from the folder's mask.txt, else 0xFF. The
+    core resets alone are those of the folder's resets.txt, if it has one. A
+    folder whose residual input begins with a comment line gets one on every
+    file written, naming the generator."""
     folder = Path(folder)
     chn_items = read_items(folder / "chn_in.txt", 64)
     rsd_items = read_items(folder / "rsd_in.txt", 256)
+    resets = read_resets(folder / "resets.txt") if (folder / "resets.txt").exists() else []
     mask_path = folder / "mask.txt"
     listed = mask is None and mask_path.exists()
     masks = read_masks(mask_path) if listed else FULL_MASK if mask is None else mask
     with open(folder / "rsd_in.txt") as text:
         header = f"# generated by {generator}" if text.readline().startswith("#") else None
     trace = [] if trace_path else None
-    chip = Chip(chn_items, rsd_items, trace, masks).run()
+    chip = Chip(chn_items, rsd_items, trace, masks, resets).run()
 
     write_items(folder / "rsd_out.txt", chip.rsd_out, 256, header=header)
     write_items(folder / "est_out.txt", chip.est_out, 64, first=False, header=header)

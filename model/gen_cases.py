@@ -25,6 +25,8 @@ SEEDS = {
     "mask_control": 0x5CDD_000A,
     "mask_step": 0x5CDD_000B,
     "mask_step_ff": 0x5CDD_000B,
+    "core_reset": 0x5CDD_000C,
+    "core_reset_fresh": 0x5CDD_000D,
 }
 
 
@@ -154,6 +156,27 @@ def case_scaling(rng):
     return chn, rsd
 
 
+# A core reset alone once the fifth symbol of RB 150 has left, while the
+# load of RB 151 waits in the idle pair and word 0 of RB 152's load waits at
+# the port. The reset loses that word, so the rest of RB 152's load is
+# discarded, and the pairs keep RB 150 and 151 for the symbols after it.
+def case_core_reset(rng):
+    chn = load(150, random_block(rng)) + load(151, random_block(rng)) + load(152, random_block(rng))
+    rsd = symbols(rng, 150, 7) + symbols(rng, 151, 4)
+    return chn, rsd
+
+
+# Another block of RB 151, for a start after a reset that clears the pairs.
+def case_core_reset_fresh(rng):
+    return load(151, random_block(rng)), symbols(rng, 151, 2)
+
+
+# Residual and channel items taken before each core reset alone
+RESETS = {
+    "core_reset": [(5 * model.SYMBOL_BEATS, 2 * model.LOAD_WORDS + 1)],
+}
+
+
 # USER MASK CASES
 # Each returns the streams and the mask of every block. A block is a load
 # and the symbols of its RB, and its mask is the value in use from its bank
@@ -223,6 +246,8 @@ CASES = {
     "mask_control": case_mask_control,
     "mask_step": case_mask_step,
     "mask_step_ff": lambda rng: case_mask_step(rng, mask=0xFF),
+    "core_reset": case_core_reset,
+    "core_reset_fresh": case_core_reset_fresh,
 }
 
 
@@ -236,6 +261,8 @@ def generate(name, root):
         model.write_masks(folder / "mask.txt", streams[2], header=header)
     model.write_items(folder / "chn_in.txt", streams[0], 64, header=header)
     model.write_items(folder / "rsd_in.txt", streams[1], 256, header=header)
+    if name in RESETS:
+        model.write_resets(folder / "resets.txt", RESETS[name], header=header)
     return model.run_case(folder, generator=GENERATOR)
 
 

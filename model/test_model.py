@@ -266,6 +266,40 @@ def test_channel_stream_blocking():
     assert run.errors == model.CHN_ALIGN and run.chn_blocked == 0
 
 
+def test_core_reset_keeps_the_pairs():
+    chn = load_items(10) + load_items(11)
+    rsd = symbol_items(10) + symbol_items(10) + symbol_items(11)
+    run = model.Chip(chn, rsd, resets=[(96, 2 * model.LOAD_WORDS)]).run()
+    assert states(run.symbol_log) == [(10, "kept")] * 2 + [(11, "kept")]
+    assert states(run.load_log) == [(10, "used"), (11, "used")] and run.errors == 0
+
+    # a symbol cut by the reset is lost and its tail discarded
+    run = model.Chip(chn, rsd, resets=[(106, 2 * model.LOAD_WORDS)]).run()
+    assert states(run.symbol_log) == [(10, "kept"), (10, "incomplete"), (11, "kept")]
+    assert run.errors == model.RSD_ALIGN and run.discarded["rsd"] == 86
+
+    # the reset clears the sticky errors set before it
+    short = gen_cases.framed(10, [0] * 5, last_at=4)
+    run = model.Chip(chn, short + rsd, resets=[(101, 2 * model.LOAD_WORDS)]).run()
+    assert states(run.symbol_log) == [(10, "dropped"), (10, "kept"), (10, "kept"), (11, "kept")]
+    assert run.errors == 0
+
+    # a load cut by the reset is lost, so its symbol finds a newer block
+    chn = load_items(10) + load_items(11) + load_items(12)
+    run = model.Chip(chn, symbol_items(10) + symbol_items(11),
+                     resets=[(96, model.LOAD_WORDS + 100)]).run()
+    assert states(run.load_log) == [(10, "used"), (11, "incomplete"), (12, "idle")]
+    assert states(run.symbol_log) == [(10, "kept"), (11, "dropped")]
+    assert run.errors == model.CHN_ALIGN | model.RSD_NOCHN
+
+    # a first word taken behind a loaded idle pair is lost at the reset
+    run = model.Chip(chn, symbol_items(10) + symbol_items(11),
+                     resets=[(96, 2 * model.LOAD_WORDS + 1)]).run()
+    assert states(run.load_log) == [(10, "used"), (11, "used"), (12, "lost")]
+    assert states(run.symbol_log) == [(10, "kept"), (11, "kept")]
+    assert run.errors == model.CHN_ALIGN and run.discarded["chn"] == model.LOAD_WORDS - 1
+
+
 # USER MASK
 
 def test_mask_zeroes_the_delta():
@@ -400,6 +434,11 @@ EXPECTED = {
                   load=[(40, "used")],
                   rsd_in_discarded=14),
     "scaling": dict(errors=0x00, symbol=[(50, "kept")] * 4, load=[(50, "used")]),
+    "core_reset": dict(errors=model.CHN_ALIGN,
+                       symbol=[(150, "kept")] * 7 + [(151, "kept")] * 4,
+                       load=[(150, "used"), (151, "used"), (152, "lost")],
+                       chn_in_discarded=model.LOAD_WORDS - 1),
+    "core_reset_fresh": dict(errors=0x00, symbol=[(151, "kept")] * 2, load=[(151, "used")]),
 }
 
 MASK_EXPECTED = {
