@@ -17,6 +17,7 @@ module cdd_tb;
   localparam int READY_AFTER = 3;              // the same for the stream readies
   localparam int HOLD_AFTER = 12;              // clk edges from Update-DR of BIST select to idle ports
   localparam int SET_MARGIN = 40;              // clk cycles for a dropped symbol to reach ERROR
+  localparam int TAP_REST_CYCLES = 300;        // clk cycles that TCK rests at 0 in an Update state
 
   // REGISTERS
   localparam logic [7:0] REG_ID = 8'h00;
@@ -52,11 +53,17 @@ module cdd_tb;
   end
 
   // The control clock starts off-phase and drifts against clk, since 10 ns is
-  // no multiple of the core period.
+  // no multiple of the core period. While ctl_clk_rest is set, TCK stops at
+  // 0 after its next falling edge and later resumes on the same 5 ns grid.
+  logic ctl_clk_rest = 1'b0;
+
   initial begin : control_clock
     #3.7;
     forever begin
-      #5.0 ctl_clk = ~ctl_clk;
+      #5.0;
+      if (ctl_clk || !ctl_clk_rest) begin
+        ctl_clk = ~ctl_clk;
+      end
     end
   end
 
@@ -321,6 +328,8 @@ module cdd_tb;
   int           chn_never_taken = 0;
   string        case_name = "";
   logic [7:0]   rb_shift = '0;                 // added to every RB number read, modulo 256
+  int           case_reset_rsd = -1;           // items taken before the case's core reset, -1 for none
+  int           case_reset_chn = -1;
 
   // RESIDUAL SINK
   int           rsd_ready_pct = 100;
@@ -682,6 +691,19 @@ module cdd_tb;
       flag($sformatf("%s: %0d output beats and %0d estimate words do not match symbols_out %0d", name,
                      rsd_expected, est_expected, symbols_out));
     end
+
+    // A case with a core reset alone gives the items taken before it.
+    case_reset_rsd = -1;
+    case_reset_chn = -1;
+    fd = $fopen({path, "resets.txt"}, "r");
+    if (fd != 0) begin
+      if ($fscanf(fd, "%d %d\n", case_reset_rsd, case_reset_chn) != 2) begin
+        flag({path, "resets.txt is malformed"});
+      end
+      $fclose(fd);
+      case_reset_rsd = case_reset_rsd + rsd_at;
+      case_reset_chn = case_reset_chn + chn_at;
+    end
   endtask
 
   // Items from the one that the source offers now to the end of its symbol
@@ -828,9 +850,15 @@ module cdd_tb;
   endtask
 
   // RESETS
+  // Live bank pair when the present case began. Power-up, a common reset
+  // and the BIST hold clear both pairs and leave pair 1 live, so the first
+  // load goes to pair 0. A core reset alone keeps the pairs.
+  logic live_at_start = 1'b1;
+
   task automatic power_on(input string name);
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
+    live_at_start = 1'b1;
     if (name != "") begin
       start_case(name, 1'b0);
     end
@@ -859,6 +887,39 @@ module cdd_tb;
     #3.0 ctl_rst_n = 1'b0;
     repeat (cycles) @(posedge ctl_clk);
     #3.0 ctl_rst_n = 1'b1;
+  endtask
+
+  // Both resets together. rst_n falls two clk edges after ctl_rst_n and
+  // rises before it, so clk sees the control reset through its pin
+  // synchronizer for the whole core reset.
+  task automatic common_reset(input int cycles, input int ctl_cycles, input string name);
+    fork
+      ctl_reset(ctl_cycles);
+      begin
+        wait (!ctl_rst_n);
+        repeat (2) @(posedge clk);
+        core_reset(cycles, name, 1'b0);
+        if (ctl_rst_n) begin
+          flag("ctl_rst_n rose before rst_n in a common reset");
+        end
+      end
+    join
+    live_at_start = 1'b1;
+  endtask
+
+  // After a core reset alone the bank pairs keep their blocks. The callers
+  // hold both sources, so STATUS shows the pairs as the reset left them.
+  // The next case has newer RB numbers, so a block that waits unused in the
+  // idle pair will be retired with CHN_UNUSED.
+  task automatic note_kept_blocks(input logic live_loaded, input string where);
+    logic [31:0] value;
+    repeat (4) @(posedge ctl_clk);
+    reg_read(REG_STATUS, value);
+    if (live_loaded && !value[2 + value[4]]) begin
+      flag($sformatf("STATUS reads %h %s, expected the live pair still loaded", value, where));
+    end
+    live_at_start = value[4];
+    case_errors[3] = case_errors[3] | value[2 + !value[4]];
   endtask
 
   // REGISTER PORT
@@ -925,14 +986,19 @@ module cdd_tb;
     expect_register(REG_ERROR, {28'd0, expected}, where);
   endtask
 
-  // Bank pairs after a case: a case with two RBs or more ends on pair 1 with
-  // pair 0 retired, a case with one RB on pair 0. STATUS [4:0] is live pair,
-  // loaded pairs 1 and 0, running and held.
+  // Bank pairs after a case: every block used swaps the live pair, and the
+  // pair before is retired. The cases with two RBs or more use an even
+  // number of blocks, the others one. From a cleared start a case with two
+  // RBs therefore ends on pair 1 with pair 0 retired, a case with one RB on
+  // pair 0. STATUS [4:0] is live pair, loaded pairs 1 and 0, running and
+  // held.
   function automatic logic [7:0] idle_status(input string name);
-    if (name == "workload" || name == "rb_switch" || name == "loads") begin
-      return 8'b0001_1000;
+    logic live;
+    live = live_at_start;
+    if (!(name == "workload" || name == "rb_switch" || name == "loads" || name == "core_reset")) begin
+      live = !live;
     end
-    return 8'b0000_0100;
+    return {3'b000, live, live, !live, 2'b00};
   endfunction
 
   task automatic expect_status(input logic [7:0] expected, input string where);
@@ -974,6 +1040,38 @@ module cdd_tb;
     tap_step(1'b0, 1'b0, unused);
   endtask
 
+  // From Update-IR or Update-DR to Run-Test/Idle. With tap_rest set, TCK
+  // stops at 0 after its falling edge in the Update state for that many clk
+  // cycles, and TMS is set low before it rises again.
+  int      tap_rest = 0;
+  string   tap_rest_state = "";
+  logic [3:0] tap_loaded = IR_IDCODE;          // instruction of the last IR scan
+  event    tap_rest_fall;
+
+  task automatic tap_leave_update(input string state);
+    logic unused;
+    int cycles;
+    if (tap_rest == 0) begin
+      tap_step(1'b0, 1'b0, unused);
+    end else begin
+      cycles = tap_rest;
+      tap_rest = 0;
+      ctl_clk_rest = 1'b1;
+      @(negedge ctl_clk);
+      tap_rest_state = state;
+      -> tap_rest_fall;
+      #1.0;
+      tms = 1'b0;
+      tdi = 1'b0;
+      repeat (cycles) @(posedge clk);
+      if (ctl_clk !== 1'b0) begin
+        flag($sformatf("ctl_clk did not rest at 0 in %s", state));
+      end
+      ctl_clk_rest = 1'b0;
+      @(posedge ctl_clk);
+    end
+  endtask
+
   task automatic tap_shift(input int length, input logic [31:0] data, output logic [31:0] captured);
     logic out;
     captured = '0;
@@ -995,7 +1093,8 @@ module cdd_tb;
     tap_step(1'b0, 1'b0, unused);
     tap_shift(4, {28'd0, code}, captured);
     tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+    tap_loaded = code;
+    tap_leave_update("Update-IR");
     if (captured[3:0] !== 4'b0001) begin
       flag($sformatf("instruction register captured %b, expected 0001", captured[3:0]));
     end
@@ -1008,7 +1107,7 @@ module cdd_tb;
     tap_step(1'b0, 1'b0, unused);
     tap_shift(length, data, captured);
     tap_step(1'b1, 1'b0, unused);
-    tap_step(1'b0, 1'b0, unused);
+    tap_leave_update("Update-DR");
   endtask
 
   task automatic check_idcode(input string where);
@@ -1034,16 +1133,26 @@ module cdd_tb;
   // BIST
   int bist_cycles = 0;                         // start to the poll that saw done
 
-  task automatic run_bist(input logic [25:0] expected_fail);
+  // With rest set, TCK rests at 0 for rest clk cycles after its falling edge
+  // in Update-IR of BIST_CTRL and in Update-DR of BIST select. The ports
+  // must be idle from the 12th clk edge after the latter.
+  task automatic run_bist(input logic [25:0] expected_fail, input int rest);
     logic [31:0] captured;
     logic [31:0] value;
     int polls;
     int started;
 
     tap_reset();
+    tap_rest = rest;
     tap_instruction(IR_BIST_CTRL);
     bist_active = 1'b1;
-    tap_data(2, 32'd1, captured);
+    tap_rest = rest;
+    fork
+      tap_data(2, 32'd1, captured);
+      if (rest != 0) begin
+        check_hold_at_rest(rest);
+      end
+    join
     if (captured[1:0] !== 2'b00) begin
       flag($sformatf("BIST_CTRL captured %b before select, expected 00", captured[1:0]));
     end
@@ -1106,8 +1215,36 @@ module cdd_tb;
     end
   endtask
 
+  // Counts the clk cycles in which a stream port is active while TCK rests
+  // at 0 after the falling edge in Update-DR of BIST select.
+  task automatic check_hold_at_rest(input int rest);
+    int active;
+    int first;
+    @(tap_rest_fall);
+    repeat (HOLD_AFTER) @(posedge clk);
+    active = 0;
+    first = -1;
+    for (int edge_count = HOLD_AFTER + 1; edge_count < rest; edge_count++) begin
+      @(posedge clk);
+      if (rsd_in_ready || chn_in_ready || rsd_out_valid || est_out_valid) begin
+        active = active + 1;
+        if (first < 0) begin
+          first = edge_count;
+          $display("cycle %0d: clk edge %0d after the falling edge of TCK in Update-DR of BIST select: rsd_in_ready %b chn_in_ready %b rsd_out_valid %b est_out_valid %b",
+                   cycle, edge_count, rsd_in_ready, chn_in_ready, rsd_out_valid, est_out_valid);
+        end
+      end
+    end
+    $display("cycle %0d: TCK rested at 0 for %0d clk cycles after the falling edge in Update-DR", cycle, rest);
+    if (active != 0) begin
+      flag($sformatf("stream ports active in %0d of the %0d clk cycles from edge %0d on, while TCK rests at 0 after its falling edge in Update-DR of BIST select",
+                     active, rest - HOLD_AFTER - 1, HOLD_AFTER + 1));
+    end
+  endtask
+
   // The hold ends with a core reset, during which the next case is set up.
   task automatic leave_bist(input string name);
+    live_at_start = 1'b1;
     @(posedge clk);
     #(0.3 * period_ns) rst_n = 1'b0;
     repeat (QUIET_AFTER + 1) @(posedge clk);
@@ -1120,6 +1257,49 @@ module cdd_tb;
     repeat (4) @(posedge clk);
     bist_active = 1'b0;
   endtask
+
+`ifdef CDD_RTL_PROBES
+  // RTL PROBES
+  // Only tb/run_probes.sh defines CDD_RTL_PROBES. These names exist in the
+  // RTL alone, and sign-off's bench stays at the ports.
+
+  // BIST pass and the fail bits cross to ctl_clk beside done, so they must
+  // be stable for a clk cycle before done rises, while done is set and in
+  // the cycle done falls. A read that shows done then shows the final result.
+  logic        probe_done_before = 1'b0;
+  logic [26:0] probe_result_before = '0;
+
+  always @(posedge clk) begin : bist_result_probe
+    logic done;
+    logic [26:0] result;
+    string when;
+    done = dut.u_bist_ctrl.done_q;
+    result = {dut.u_bist_ctrl.fail_q, dut.u_bist_ctrl.pass_q};
+    if (!probe_done_before) begin
+      when = "as done rose";
+    end else if (done) begin
+      when = "while done was set";
+    end else begin
+      when = "as done fell";
+    end
+    if (hold_checks && (done || probe_done_before) && result !== probe_result_before) begin
+      flag($sformatf("BIST fail %h and pass %b changed to %h and %b %s", probe_result_before[26:1],
+                     probe_result_before[0], result[26:1], result[0], when));
+    end
+    probe_done_before <= done;
+    probe_result_before <= result;
+  end
+
+  // IEEE 1149.1 updates the instruction at the falling edge of TCK in
+  // Update-IR.
+  always @(tap_rest_fall) begin : instruction_probe
+    #0.5;
+    if (tap_rest_state == "Update-IR" && dut.u_tap.ir !== tap_loaded) begin
+      flag($sformatf("instruction register holds %b after the falling edge of TCK in Update-IR, expected %b",
+                     dut.u_tap.ir, tap_loaded));
+    end
+  end
+`endif
 
   // ERROR BITS
   // A short symbol and a short load, each with last early, set RSD_ALIGN and
@@ -1226,9 +1406,18 @@ module cdd_tb;
       flag("r2: no load came late");
     end
 
+    // Again after a core reset alone, with RB numbers moved on past the
+    // block that the pairs keep.
     chn_late_cycles = 0;
+    rsd_pause_at = 0;
+    chn_offer_pct = 0;
+    rb_shift = 8'd8;
     core_reset(16, "loads", 1'b0);
+    note_kept_blocks(1'b1, "after a core reset alone");
+    rsd_pause_at = -1;
+    chn_offer_pct = 100;
     finish_case(40000);
+    rb_shift = 8'd0;
   endtask
 
   // RUN: R4
@@ -1246,9 +1435,10 @@ module cdd_tb;
     est_stall = 1'b0;
     finish_case(20000);
 
-    // RB numbers 30 and 31 moved to 255 and 0, across the wrap
+    // RB numbers 30 and 31 moved to 255 and 0, across the wrap. 255 is older
+    // than 31, so the pairs are cleared by a common reset.
     rb_shift = 8'd225;
-    core_reset(16, "rb_switch", 1'b0);
+    common_reset(16, 4, "rb_switch");
     finish_case(20000);
     rb_shift = 8'd0;
   endtask
@@ -1257,7 +1447,7 @@ module cdd_tb;
   task automatic test_r5();
     power_on("workload");
     wait_rsd_received(2 * SYMBOL_BEATS + 20, 20 * SYMBOL_CYCLES);
-    run_bist('0);
+    run_bist('0, 0);
     leave_bist("basic");
     repeat (4) @(posedge ctl_clk);
     expect_register(REG_BIST_FAIL, 32'd0, "BIST_FAIL after the core reset");
@@ -1269,23 +1459,39 @@ module cdd_tb;
     power_on("align");
     finish_case(20000);
 
-    // single-beat symbol and load, and first on beat 95
+    // Single-beat symbol and load, and first on beat 95, after a core reset
+    // alone. The pairs keep RB 40, so the case runs at RB 43.
+    rb_shift = 8'd40;
+    rsd_pause_at = 0;
+    chn_offer_pct = 0;
     @(posedge clk);
     #(0.3 * period_ns) rst_n = 1'b0;
     repeat (QUIET_AFTER + 1) @(posedge clk);
     start_misaligned_basic();
     repeat (10) @(posedge clk);
     #(0.3 * period_ns) rst_n = 1'b1;
+    note_kept_blocks(1'b1, "after rst_n alone at the end of a case");
+    rsd_pause_at = -1;
+    chn_offer_pct = 100;
     finish_case(20000);
 
-    // rst_n alone in the middle of a symbol
-    core_reset(16, "rb_switch", 1'b0);
+    // rst_n alone in the middle of a symbol, again at RB numbers past the
+    // kept blocks
+    rb_shift = 8'd0;
+    common_reset(16, 4, "rb_switch");
     wait_rsd_sent(3 * SYMBOL_BEATS + 30, 40 * SYMBOL_CYCLES);
+    rsd_pause_at = 0;
+    chn_offer_pct = 0;
+    rb_shift = 8'd40;
     core_reset(20, "basic", 1'b1);
+    note_kept_blocks(1'b1, "after rst_n alone in the middle of a symbol");
+    rsd_pause_at = -1;
+    chn_offer_pct = 100;
     finish_case(20000);
 
-    // rst_n alone in the middle of a load
-    core_reset(16, "basic", 1'b0);
+    // rst_n alone in the middle of the only load
+    rb_shift = 8'd0;
+    common_reset(16, 4, "basic");
     while (chn_next < 1000) begin
       @(posedge clk);
     end
@@ -1336,7 +1542,7 @@ module cdd_tb;
   task automatic random_traffic(input logic in_sweeps);
     int length;
     int beats;
-    core_reset(16, "workload", 1'b0);
+    common_reset(16, 4, "workload");
     patterns_on = 1'b1;
     fork
       random_patterns();
@@ -1361,14 +1567,21 @@ module cdd_tb;
       @(posedge clk);
       #(0.4 * period_ns);
     end while (!(rsd_out_valid && rsd_received % SYMBOL_BEATS > 20 && rsd_received % SYMBOL_BEATS < 80));
+    // The pairs keep RB 10, so the next case runs at RB 43.
     rst_n = 1'b0;
     repeat (QUIET_AFTER + 1) @(posedge clk);
+    rb_shift = 8'd40;
     start_case("basic", 1'b0);
     repeat (4) @(posedge ctl_clk);
     reg_read(REG_STATUS, value);
     if (value[0] !== 1'b1) begin
       flag($sformatf("STATUS reads %h during rst_n, expected the core in reset", value));
     end
+    if (value[2 + value[4]] !== 1'b1) begin
+      flag($sformatf("STATUS reads %h during rst_n alone, expected the live pair still loaded", value));
+    end
+    live_at_start = value[4];
+    case_errors[3] = value[2 + !value[4]];
     expect_register(REG_ID, IDCODE, "ID during rst_n");
     expect_register(REG_SCRATCH, 32'h5A5A_A5A5, "SCRATCH during rst_n");
     @(posedge clk);
@@ -1400,13 +1613,14 @@ module cdd_tb;
       end
     join
     expect_errors(case_errors, "basic ERROR after ctl_rst_n");
+    rb_shift = 8'd0;
   endtask
 
   task automatic test_minimum_resets();
     logic [31:0] value;
     int start;
 
-    // rst_n alone
+    // rst_n alone in the first load, which is lost, so no block is kept
     random_traffic(1'b0);
     core_reset(8, "basic", 1'b0);
     finish_case(20000);
@@ -1429,12 +1643,9 @@ module cdd_tb;
     wait_rsd_received(start + 2 * SYMBOL_BEATS, 20 * SYMBOL_CYCLES);
     expect_errors(4'h0, "workload ERROR after ctl_rst_n");
 
-    // both together
+    // both together, a common reset
     random_traffic(1'b1);
-    fork
-      core_reset(8, "basic", 1'b0);
-      ctl_reset(4);
-    join
+    common_reset(8, 4, "basic");
     finish_case(20000);
   endtask
 
@@ -1735,7 +1946,7 @@ module cdd_tb;
     tap_reset();
     check_idcode("after Test-Logic-Reset");
     check_bypass(IR_BYPASS);
-    run_bist(expected_fail);
+    run_bist(expected_fail, 0);
 
     leave_bist("");
     repeat (4) @(posedge ctl_clk);
@@ -1790,10 +2001,144 @@ module cdd_tb;
     end
   endtask
 
+  // RUN: CORE_RESET
+  // Case core_reset: RB 150 runs, RB 151 waits in the idle pair and the
+  // first word of RB 152's load waits at the port when rst_n falls for its
+  // minimum, after the fifth symbol has left est_out. The producers then go
+  // on, the residual source from symbol 6, which it held back until now.
+  task automatic expect_pairs(input logic [2:0] expected, input string where);
+    logic [31:0] value;
+    repeat (4) @(posedge ctl_clk);
+    reg_read(REG_STATUS, value);
+    if (value[4:2] !== expected) begin
+      flag($sformatf("STATUS [4:2] reads %b %s, expected %b", value[4:2], where, expected));
+    end
+  endtask
+
+  // No block from before a reset that clears the pairs may serve a symbol,
+  // so the case's first symbol waits while the channel source holds its
+  // load for two sweeps.
+  task automatic expect_symbol_waits(input string where);
+    repeat (2 * SYMBOL_CYCLES) @(posedge clk);
+    if (rsd_next < SYMBOL_BEATS) begin
+      flag($sformatf("%s: rsd_in took %0d beats %s, expected a whole symbol", case_name, rsd_next, where));
+    end
+    if (rsd_received != 0 || est_received != 0) begin
+      flag($sformatf("%s: a symbol of RB %0d left %s before its load was sent", case_name,
+                     rsd_item_tag[0][7:0], where));
+    end
+    chn_offer_pct = 100;
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [2:0] pairs;
+    int waited;
+
+    power_on("core_reset");
+    rsd_pause_at = case_reset_rsd;
+    expect_pairs(3'b100, "after power-up");
+
+    waited = 0;
+    while (!(est_received >= 5 * EST_WORDS && rsd_next == case_reset_rsd && chn_next == case_reset_chn
+             && chn_in_valid && !chn_in_ready) && waited < 20 * SYMBOL_CYCLES) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (waited >= 20 * SYMBOL_CYCLES) begin
+      flag($sformatf("core_reset: est_out %0d, rsd_in %0d and chn_in %0d after %0d cycles, expected %0d, %0d and %0d with a word waiting",
+                     est_received, rsd_next, chn_next, waited, 5 * EST_WORDS, case_reset_rsd, case_reset_chn));
+    end
+    reg_read(REG_STATUS, value);
+    pairs = value[4:2];
+    $display("cycle %0d: STATUS %h before rst_n, est_out %0d, rsd_in %0d, chn_in %0d", cycle, value, est_received,
+             rsd_next, chn_next);
+    if (pairs[1:0] !== 2'b11) begin
+      flag($sformatf("core_reset: STATUS reads %h before the reset, expected both pairs loaded", value));
+    end
+
+    core_reset(8, "", 1'b0);
+    expect_pairs(pairs, "after a core reset alone");
+    rsd_pause_at = -1;
+    wait_rsd_received(case_reset_rsd + 1, 4 * SYMBOL_CYCLES);
+    finish_case(20 * SYMBOL_CYCLES);
+
+    // A common reset clears the pairs, so RB 151 waits for a new load.
+    chn_offer_pct = 0;
+    common_reset(16, 4, "core_reset_fresh");
+    expect_pairs(3'b100, "after a common reset");
+    expect_symbol_waits("after a common reset");
+    finish_case(20000);
+
+    // So does the BIST hold. The pairs held RB 151, and the case now runs at
+    // RB 150.
+    run_bist('0, 0);
+    chn_offer_pct = 0;
+    rb_shift = 8'd255;
+    leave_bist("core_reset_fresh");
+    expect_pairs(3'b100, "after BIST and a core reset");
+    expect_symbol_waits("after BIST and a core reset");
+    finish_case(20000);
+    rb_shift = 8'd0;
+  endtask
+
+  // RUN: TAP_REST
+  // BIST in the middle of the workload, with TCK resting at 0 after its
+  // falling edge in Update-IR and in Update-DR of select.
+  task automatic test_tap_rest();
+    power_on("workload");
+    wait_rsd_received(SYMBOL_BEATS + 20, 20 * SYMBOL_CYCLES);
+    run_bist('0, TAP_REST_CYCLES);
+    leave_bist("basic");
+    finish_case(20000);
+  endtask
+
+  // RUN SELECTION
+  // +test takes one run or several separated by commas, each from its own
+  // power-on, so that short runs can share one simulation.
+  function automatic real run_limit(input string name);
+    return name == "r2" ? 150000.0 :
+           name == "resets" ? 150000.0 :
+           name == "ports" ? 100000.0 : 80000.0;
+  endfunction
+
+  task automatic run_test(input string name);
+    if (name == "workload") begin
+      test_workload();
+    end else if (name == "r1") begin
+      test_r1();
+    end else if (name == "r2") begin
+      test_r2();
+    end else if (name == "r4") begin
+      test_r4();
+    end else if (name == "r5") begin
+      test_r5();
+    end else if (name == "r6") begin
+      test_r6();
+    end else if (name == "resets") begin
+      test_resets();
+    end else if (name == "ports") begin
+      test_ports();
+    end else if (name == "mbist") begin
+      test_mbist();
+    end else if (name == "scaling") begin
+      power_on("scaling");
+      finish_case(20000);
+    end else if (name == "core_reset") begin
+      test_core_reset();
+    end else if (name == "tap_rest") begin
+      test_tap_rest();
+    end else begin
+      flag({"unknown test ", name});
+    end
+  endtask
+
   // MAIN
   initial begin : main
     real limit_ns;
     int seed;
+    int start;
+    string names [$];
     logic [255:0] plusarg;
 
     // plusargs are read into a vector, which every simulator accepts
@@ -1805,9 +2150,17 @@ module cdd_tb;
       test_random = scramble(test_random ^ seed);
     end
 
-    limit_ns = test_name == "r2" ? 150000.0 :
-               test_name == "resets" ? 150000.0 :
-               test_name == "ports" ? 100000.0 : 80000.0;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    limit_ns = 0.0;
+    foreach (names[i]) begin
+      limit_ns = limit_ns + run_limit(names[i]);
+    end
     fork
       begin
         #(limit_ns);
@@ -1817,29 +2170,11 @@ module cdd_tb;
       end
     join_none
 
-    if (test_name == "workload") begin
-      test_workload();
-    end else if (test_name == "r1") begin
-      test_r1();
-    end else if (test_name == "r2") begin
-      test_r2();
-    end else if (test_name == "r4") begin
-      test_r4();
-    end else if (test_name == "r5") begin
-      test_r5();
-    end else if (test_name == "r6") begin
-      test_r6();
-    end else if (test_name == "resets") begin
-      test_resets();
-    end else if (test_name == "ports") begin
-      test_ports();
-    end else if (test_name == "mbist") begin
-      test_mbist();
-    end else if (test_name == "scaling") begin
-      power_on("scaling");
-      finish_case(20000);
-    end else begin
-      flag({"unknown test ", test_name});
+    foreach (names[i]) begin
+      if (names.size() > 1) begin
+        $display("cycle %0d: run %s", cycle, names[i]);
+      end
+      run_test(names[i]);
     end
 
     if (error_count == 0) begin

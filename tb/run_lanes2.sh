@@ -15,12 +15,16 @@ verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-s
   exit 1
 }
 
-# RUN
-"$out/obj/bench" +test=workload +period_ns=0.943 > "$out/run.log" 2>&1 || true
-grep -E '^(FIGURE|ERROR|BENCH)' "$out/run.log" || true
-last=$(grep -v -E '^(- |FIGURE |$)' "$out/run.log" | tail -n 1)
-if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$out/run.log"; then
-  exit 0
-fi
-echo "BENCH FAIL: the LANES=2 workload did not pass, see $out/run.log"
-exit 1
+# RUNS
+status=0
+for run in workload core_reset; do
+  log="$out/$run.log"
+  "$out/obj/bench" +test=$run +period_ns=0.943 < /dev/null > "$log" 2>&1 || true
+  grep -E '^(FIGURE|ERROR|BENCH)' "$log" || true
+  last=$(grep -v -E '^(- |FIGURE |$)' "$log" | tail -n 1)
+  if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+    echo "BENCH FAIL: the LANES=2 run $run did not pass, see $log"
+    status=1
+  fi
+done
+exit $status
