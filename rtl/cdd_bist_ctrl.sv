@@ -15,6 +15,7 @@ module cdd_bist_ctrl
   output logic                   func_rst,       // core reset or BIST hold, registered
   output logic                   func_rst_next,  // func_rst one cycle ahead, for port readies
   output logic                   bist_rst,       // core reset only, registered
+  output logic                   bank_clear,     // common reset, BIST hold or power-up, registered
   output logic                   ctl_in_reset,
 
   input  logic [SLICES-1:0]      slice_done,
@@ -119,9 +120,14 @@ module cdd_bist_ctrl
 
   assign func_rst_next = rst_core || hold || bist_sel_d || !reset_seen;
 
+  // The channel banks keep their contents through a core reset, so their
+  // flags are cleared only where the contents or the producers' RB order
+  // are lost: the BIST hold, power-up and a common reset, which holds the
+  // control reset low with the core reset.
   always_ff @(posedge clk) begin
     func_rst <= func_rst_next;
     bist_rst <= rst_core;
+    bank_clear <= (rst_core && ctl_in_reset) || hold || bist_sel_d || !reset_seen;
   end
 
   // TOP ENGINES
@@ -178,6 +184,8 @@ module cdd_bist_ctrl
   // STATUS
   // Done is reported DONE_DELAY cycles after every engine has finished,
   // longer than one ctl_clk period, so the fail bits have crossed before it.
+  // Pass and the fail bits load only while done is low and stays low, so
+  // they settle a cycle before done rises and change a cycle after it falls.
   logic [SLICES-1:0]      slice_done_q;
   logic [SLICES-1:0][2:0] slice_fail_q;
   logic                   all_done;
@@ -214,15 +222,15 @@ module cdd_bist_ctrl
     end
   end
 
+  logic done_next;
+
+  assign done_next = !bist_rst && (done_delay == DONE_W'(DONE_DELAY));
+
   always_ff @(posedge clk) begin
-    if (bist_rst) begin
-      done_q <= 1'b0;
-      pass_q <= 1'b0;
-      fail_q <= '0;
-    end else begin
-      done_q <= (done_delay == DONE_W'(DONE_DELAY));
-      pass_q <= (done_delay == DONE_W'(DONE_DELAY)) && (fail == '0);
-      fail_q <= fail;
+    done_q <= done_next;
+    if (!done_q && !done_next) begin
+      pass_q <= !bist_rst && all_done && (fail == '0);
+      fail_q <= bist_rst ? '0 : fail;
     end
   end
 

@@ -5,6 +5,7 @@ module cdd_chn_in
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  rst_next,
+  input  logic                  bank_clear,      // common reset, BIST hold or power-up
 
   input  logic [63:0]           chn_in_data,
   input  logic                  chn_in_valid,
@@ -145,8 +146,10 @@ module cdd_chn_in
   end
 
   // BANK PAIRS
+  // A core reset alone keeps the flags, since the banks keep their contents.
+  // A retire issued just before the reset still takes effect.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (bank_clear) begin
       loaded <= '0;
     end else begin
       for (int pair = 0; pair < 2; pair++) begin

@@ -4,6 +4,7 @@ module cdd_sequencer
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  bank_clear,      // common reset, BIST hold or power-up
 
   input  logic                  sym_done,
   input  logic [7:0]            sym_rb,
@@ -191,20 +192,25 @@ module cdd_sequencer
       active <= 1'b0;
       next_user <= '0;
       next_group <= 1'b0;
-      live <= 1'b1;
     end else if (start) begin
       active <= 1'b1;
       next_user <= 3'd1;
       next_group <= 1'b0;
-      if (run_swap) begin
-        live <= !live;
-      end
     end else if (issue_next) begin
       next_user <= next_user + 1'b1;
       if (next_user == 3'd7) begin
         next_group <= 1'b1;
         active <= !next_group;
       end
+    end
+  end
+
+  // The live pointer follows the bank flags through a core reset.
+  always_ff @(posedge clk) begin
+    if (bank_clear) begin
+      live <= 1'b1;
+    end else if (start && run_swap && !rst) begin
+      live <= !live;
     end
   end
 

@@ -80,7 +80,9 @@ module cdd_tap
     end
   end
 
-  always_ff @(posedge ctl_clk) begin
+  // The update registers take their value at the falling edge of TCK in
+  // the Update states, as IEEE 1149.1 requires, so TCK may rest at 0 there.
+  always_ff @(negedge ctl_clk) begin
     if (ctl_rst || (state == TEST_LOGIC_RESET)) begin
       ir <= IR_IDCODE;
     end else if (state == UPDATE_IR) begin
@@ -125,7 +127,7 @@ module cdd_tap
   end
 
   // BIST CONTROL
-  always_ff @(posedge ctl_clk) begin
+  always_ff @(negedge ctl_clk) begin
     if (ctl_rst || (state == TEST_LOGIC_RESET)) begin
       bist_ctrl <= '0;
     end else if ((state == UPDATE_DR) && select_ctrl) begin

@@ -53,6 +53,7 @@ module cdd_top
   logic func_rst_next;
   logic core_reset;
   logic ctl_in_reset;
+  logic bank_clear;
 
   cdd_reset_sync u_rst_sync (
     .clk       (clk),
@@ -201,6 +202,7 @@ module cdd_top
     .clk          (clk),
     .rst          (func_rst),
     .rst_next     (func_rst_next),
+    .bank_clear   (bank_clear),
     .chn_in_data  (chn_in_data),
     .chn_in_valid (chn_in_valid),
     .chn_in_first (chn_in_first),
@@ -234,6 +236,7 @@ module cdd_top
   cdd_sequencer u_seq (
     .clk             (clk),
     .rst             (func_rst),
+    .bank_clear      (bank_clear),
     .sym_done        (sym_done),
     .sym_rb          (sym_rb),
     .sym_batch       (sym_batch),
@@ -452,6 +455,7 @@ module cdd_top
     .func_rst      (func_rst),
     .func_rst_next (func_rst_next),
     .bist_rst      (core_reset),
+    .bank_clear    (bank_clear),
     .ctl_in_reset  (ctl_in_reset),
     .slice_done    (bist_done),
     .slice_fail    (bist_fail),
