@@ -96,8 +96,8 @@ for netlist in "${netlists[@]}"; do
 done
 
 # CHAIN LENGTHS
-# The latency of a chain is its number of rising-edge flops. A falling-edge
-# flop at the end of a chain passes its bit on in the same cycle.
+# Each flop adds a cycle to its chain's latency, except a falling-edge flop
+# behind a rising-edge one, which takes the bit in the same cycle.
 [[ -f "$chains" ]] || fail "no chain report $chains"
 reports_args=(--report "$block=$chains")
 if [[ "$level" == top ]]; then
@@ -133,22 +133,26 @@ for path in netlists:
 
 latency = {}
 for module, report in reports.items():
-    counts = defaultdict(int)
+    members = defaultdict(list)
     with open(report) as handle:
         for line in handle:
             fields = line.split()
             if len(fields) < 4:
                 continue
-            chain, name = int(fields[0]), fields[3].replace("\\", "")
+            chain, index, name = int(fields[0]), int(fields[1]), fields[3].replace("\\", "")
             cell = cells[module].get(name)
             if cell is None:
                 sys.exit(f"{name} of chain {chain} is not an instance of {module}")
-            if cell.startswith("SDFH"):
-                counts[chain] += 1
-            elif not cell.startswith("SDFL"):
+            if not cell.startswith(("SDFH", "SDFL")):
                 sys.exit(f"{name} of chain {chain} is a {cell}, not a scan flop")
-            else:
-                counts.setdefault(chain, 0)
+            members[chain].append((index, cell.startswith("SDFL")))
+    counts = {}
+    for chain, flops in members.items():
+        flops.sort()
+        if [index for index, _ in flops] != list(range(len(flops))):
+            sys.exit(f"chain {chain} of {module} has gaps or repeats in its order")
+        counts[chain] = sum(0 if falling and position and not flops[position - 1][1] else 1
+                            for position, (_, falling) in enumerate(flops))
     latency[module] = counts
 
 if level == "slice":

@@ -80,9 +80,9 @@ if ! iverilog -g2012 "${defines[@]}" -s cdd_xcheck_tb -o "$out/xcheck.vvp" "${so
 fi
 
 # RUN
-# The resets are applied together, as at power-up, and in the order control
-# first. A core reset that ends before the first control reset is not run,
-# since the TAP may then still hold BIST select and so the core.
+# Both resets are low from power-up, as the bring-up asks, and rise in
+# either order. A core reset alone at power-up is not run: it leaves the bank
+# flags as they powered up, which only a common reset clears.
 status=0
 for order in together control_first; do
   log="$out/$order.log"

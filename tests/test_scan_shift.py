@@ -9,7 +9,8 @@ SCRATCH = os.path.join(ROOT, "build", "checks", "tests", "scan_shift")
 
 # A small stitched block with the slice's scan ports: eight chains of 3 to 10
 # flops. Chain 2 has a buffer and chain 3 an inverter between two flops,
-# chain 4 ends in a falling-edge flop, and chain 6 uses SLVT and LVT cells.
+# chain 4 ends in a falling-edge flop, chain 5 in three, and chain 6 uses
+# SLVT and LVT cells.
 LENGTHS = [3, 4, 5, 6, 7, 8, 9, 10]
 
 
@@ -22,7 +23,7 @@ def chain_block():
         net = f"scan_in[{chain}]"
         for index in range(length):
             name = f"chain{chain}_flop{index}_reg"
-            falling = chain == 4 and index == length - 1
+            falling = (chain == 4 and index == length - 1) or (chain == 5 and index >= length - 3)
             flavour = {0: "SL", 1: "L"}.get(index % 3, "R") if chain == 6 else "R"
             cell = f"{'SDFLx1' if falling else 'SDFHx1'}_ASAP7_75t_{flavour}"
             output = f"chain{chain}_q{index}"
@@ -64,6 +65,8 @@ class ScanShift(unittest.TestCase):
         self.assertIn("SCAN PASS", output)
         # Four flops and the falling-edge flop, which adds no cycle.
         self.assertIn("SCAN chain 4: length 6", output)
+        # Five flops, the first falling-edge flop adds no cycle, the next two one each.
+        self.assertIn("SCAN chain 5: length 7", output)
         self.assertIn("SCAN chain 3: length 6, inversion 1", output)
         self.assertIn("SCAN chain 0: length 3, inversion 1", output)
         self.assertIn("SCAN chain 1: length 4, inversion 0", output)

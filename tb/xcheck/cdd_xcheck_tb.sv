@@ -381,14 +381,16 @@ module cdd_xcheck_tb;
     $display("XCHECK reset order %s, rst_n %0d clk cycles, ctl_rst_n %0d ctl_clk cycles",
              order, CORE_RESET_CYCLES, CONTROL_RESET_CYCLES);
 
-    // Together, both pins are low from power-up. Control first, rst_n stays
-    // unknown until the control reset has ended.
+    // Both pins are low from power-up, as the bring-up asks, so the two
+    // resets overlap. Together, rst_n rises first. Control first, rst_n
+    // stays low until its minimum after the control reset has ended.
     if (order == "together") begin
       fork
         control_reset();
         core_reset();
       join
     end else begin
+      rst_n = 1'b0;
       control_reset();
       core_reset();
     end
