@@ -229,21 +229,16 @@ images: doc/images/slice_placed.png doc/images/top_placed.png doc/images/slice_r
 # CI
 # The slice through global placement with its placement checks, then the
 # sign-off command's lock, design, bench and early checks on both levels, and
-# the floorplan and scan targets with their tests. Coverage and mutants run on
-# the top of release 1.1 (the patched RTL), and the frozen top of release 1.0
-# keeps its bench. The top's early check
+# the floorplan and scan targets with their tests. The top's early check
 # reads the slice's timing views, so the slice is taken on to its abstract.
 .PHONY: ci-place ci
 ci-place: checks-cdd_slice
 
-ci: ci-place synth-top abstract-slice eco-synth
+ci: ci-place synth-top abstract-slice
 	signoff run signoff/cdd_slice.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
-	signoff run signoff/cdd_top.toml --only lock,design,bench -j $(NUM_CORES)
-	signoff run signoff/cdd_top_eco.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
+	signoff run signoff/cdd_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES)
 	signoff run signoff/cdd_slice.toml --early $(call results,cdd_slice)/3_3_place_gp.odb
 	signoff run signoff/cdd_top.toml --early $(BUILD)/cdd_top/cdd_top.synth.v \
-	  -D slice_views=$(call results,cdd_slice)
-	signoff run signoff/cdd_top_eco.toml --early $(eco_dir)/1_2_yosys.v \
 	  -D slice_views=$(call results,cdd_slice)
 	$(PYTHON) scripts/check_targets.py --odb $(call results,cdd_slice)/3_3_place_gp.odb \
 	  --settings flow/cdd_slice/config.mk --top-settings flow/cdd_top/config.mk
@@ -251,12 +246,10 @@ ci: ci-place synth-top abstract-slice eco-synth
 	$(MAKE) --no-print-directory xcheck slvt
 
 # SIGN-OFF
-# Release 1.1: both levels from the RTL to GDS as release 1.0, the ECO on the
-# routed top, the slice's views, the sign-off command on the slice and the
-# ECO'd top, and the project's own checks and hand-off views on the ECO'd
-# top. Every part runs, and the target fails if any part failed.
-# signoff-top still signs off release 1.0's top.
-.PHONY: final-top handoff signoff signoff-slice signoff-top signoff-top-eco own-checks
+# Both levels from the RTL to GDS, the slice's views, the sign-off command on
+# the slice and then the top, and the project's own checks on the result.
+# Every part runs, and the target fails if any part failed.
+.PHONY: final-top handoff signoff signoff-slice signoff-top own-checks
 final-top: $(BUILD)/cdd_top/stamps/final.done
 
 signoff-slice: $(BUILD)/cdd_slice/stamps/views.done
@@ -265,160 +258,36 @@ signoff-slice: $(BUILD)/cdd_slice/stamps/views.done
 signoff-top: $(BUILD)/cdd_top/stamps/final.done
 	signoff run signoff/cdd_top.toml -j $(NUM_CORES)
 
-signoff-top-eco: $(BUILD)/cdd_top/stamps/eco_final.done
-	signoff run signoff/cdd_top_eco.toml -j $(NUM_CORES)
-
 OWN_CHECKS := scan-shift xcheck-final slvt flat-timing clock-insertion ir-maps mbist-netlist
-RELEASE_TOP := TOP_VARIANT=eco IR_DIR=build/ir_eco
 
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(RELEASE_TOP) || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
-# The slice's sign-off run goes beside the top's build and ECO, and the ECO'd
-# top's beside the own checks that do not read it; the IR maps take sign-off's
-# power from its report, so they come last. Each side logs to build/LOG.log.
+# The slice's sign-off run goes beside the top's build, and the top's beside
+# the own checks that do not read it; the IR maps take sign-off's power from
+# its report, so they come last. Each side logs to build/LOG.log.
 OWN_CHECKS_BESIDE := $(filter-out ir-maps,$(OWN_CHECKS))
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views-slice || exit 1; \
 	$(MAKE) --no-print-directory signoff-slice > $(BUILD)/signoff_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) --no-print-directory eco-final eco-report || status=1; \
+	$(MAKE) --no-print-directory final-top || status=1; \
 	wait $$slice || { echo "SIGNOFF FAIL: signoff-slice"; status=1; }; \
 	tail -n 40 $(BUILD)/signoff_slice.log; \
-	$(MAKE) --no-print-directory signoff-top-eco > $(BUILD)/signoff_top_eco.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory signoff-top > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
 	for check in $(OWN_CHECKS_BESIDE); do \
-	  $(MAKE) --no-print-directory $$check $(RELEASE_TOP) || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \
-	wait $$top || { echo "SIGNOFF FAIL: signoff-top-eco"; status=1; }; \
-	tail -n 40 $(BUILD)/signoff_top_eco.log; \
-	$(MAKE) --no-print-directory ir-maps $(RELEASE_TOP) || { echo "OWN CHECK FAIL: ir-maps"; status=1; }; \
-	$(MAKE) --no-print-directory handoff $(RELEASE_TOP) || status=1; \
+	wait $$top || { echo "SIGNOFF FAIL: signoff-top"; status=1; }; \
+	tail -n 40 $(BUILD)/signoff_top.log; \
+	$(MAKE) --no-print-directory ir-maps || { echo "OWN CHECK FAIL: ir-maps"; status=1; }; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
-
-# RELEASE 1.1: USER MASK BY ECO
-# The RTL and bench changes are patches in eco/, applied to a copy of rtl/
-# and tb/. Release 1.0's RTL, scripts and stages stay as they are, and the
-# ECO's results go to the flow variant eco of the top's build.
-ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := $(wildcard eco/*.patch)
-eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/cdd_top_eco/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/cdd_top \
-  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) LANES=$(LANES) FLOW_VARIANT=eco \
-  SDC_FILE=$(CURDIR)/$(SDC_cdd_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(2) $(1)
-eco_dir := $(BUILD)/cdd_top/results/asap7/cdd_top/eco
-
-$(BUILD)/eco/stamps/src.hash: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $(RTL) $(sort $(wildcard tb/*.sv tb/*/*.sv))
-
-$(BUILD)/eco/stamps/src.done: $(BUILD)/eco/stamps/src.hash
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
-	touch $@
-
-# Synthesis of the patched RTL with release 1.0's script and settings. Its
-# netlist is the source of the ECO's new logic and sign-off's equivalence
-# reference.
-$(BUILD)/eco/stamps/synth.hash: FORCE
-	@$(STAMP) $@ flow/common/synth.tcl flow/cdd_top_eco/config.mk --section flow/cdd_top/config.mk: \
-	  --section flow/cdd_top/config.mk:LIBRARIES --section flow/cdd_top/config.mk:SYNTHESIS \
-	  --value "LANES=$(LANES)" --value "$(DONT_USE_CELLS)"
-
-$(BUILD)/eco/stamps/synth.done: $(BUILD)/eco/stamps/src.done $(BUILD)/eco/stamps/synth.hash
-	$(call eco_orfs,do-yosys)
-	touch $@
-
-# The functional patch: the logic of every register whose next state changed
-# or that is new, copied from the patched netlist into the routed release 1.0
-# top, reusing its nets where ABC proves them equal. The new cells are left
-# unplaced, and the new flops without clock and scan connections.
-ECO_LIBERTY = $(sort $(wildcard $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
-  $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,L R SL,$(group)_$(vt)VT_SS_nldm_*)))))
-ECO_MACRO_LIBERTY = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/, \
-  fakeram7_128x64.lib fakeregfile_128x64.lib fakeram_256x64.lib) $(VIEWS_slice)/cdd_slice_slow.lib
-
-$(BUILD)/eco/stamps/patch.hash: FORCE
-	@$(STAMP) $@ flow/cdd_top_eco/patch_netlist.py flow/cdd_top_eco/patch_apply.py flow/cdd_top_eco/user_mask.sdc
-
-$(BUILD)/eco/stamps/patch.done: $(BUILD)/eco/stamps/synth.done $(BUILD)/cdd_top/stamps/final.done \
-    $(BUILD)/eco/stamps/patch.hash
-	openroad -python -exit flow/cdd_top_eco/patch_apply.py --dump-nets \
-	  $(call results,cdd_top)/6_final.odb $(eco_dir)/eco_start_nets.txt
-	$(PYTHON) flow/cdd_top_eco/patch_netlist.py --before $(call results,cdd_top)/6_final.v \
-	  --after $(eco_dir)/1_2_yosys.v --liberty $(ECO_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) \
-	  --db-nets $(eco_dir)/eco_start_nets.txt --hold scan_en=0 test_mode=0 \
-	  --ignore-outputs 'scan_out*' --out $(eco_dir)/eco_patch.json | tee $(eco_dir)/eco_patch.log
-	openroad -python -exit flow/cdd_top_eco/patch_apply.py $(call results,cdd_top)/6_final.odb \
-	  $(eco_dir)/eco_patch.json $(eco_dir)/eco_patch.odb $(eco_dir)/eco_flops.txt \
-	  | tee -a $(eco_dir)/eco_patch.log
-	cat $(call results,cdd_top)/6_final.sdc flow/cdd_top_eco/user_mask.sdc > $(eco_dir)/eco_patch.sdc
-	touch $@
-
-.PHONY: eco-src eco-synth eco-patch
-eco-src: $(BUILD)/eco/stamps/src.done
-eco-synth: $(BUILD)/eco/stamps/synth.done
-eco-patch: $(BUILD)/eco/stamps/patch.done
-
-# ECO PHYSICAL STEPS
-# The physical steps of the ECO run on the routed release 1.0 top in a flow
-# variant of their own (eco), from the database that the functional patch
-# writes there (eco_patch.odb with eco_flops.txt). The trial variant
-# (eco_trial) holds a stand-in patch of the planned cell count instead.
-ECO_CONFIG := flow/cdd_top_eco/config.mk
-ECO_SCRIPTS := $(ECO_CONFIG) flow/cdd_top_eco/physical.tcl flow/cdd_top_eco/compare.tcl \
-  flow/cdd_top_eco/scan_chain.tcl
-# $(1) variant, $(2) targets, $(3) extra variables
-orfs_eco = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/$(ECO_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD)/cdd_top \
-  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
-  SDC_FILE=$(CURDIR)/$(SDC_cdd_top) DONT_USE_CELLS='$(DONT_USE_CELLS)' FLOW_VARIANT=$(1) $(3) $(2)
-eco_results = $(BUILD)/cdd_top/results/asap7/cdd_top/$(1)
-
-define eco_stages
-$(BUILD)/cdd_top/stamps/$(1)_grt.done: $(call eco_results,$(1))/eco_patch.odb $(ECO_SCRIPTS)
-	test -e $(call eco_results,$(1))/eco_patch.sdc || \
-	  cp $(call results,cdd_top)/6_final.sdc $(call eco_results,$(1))/eco_patch.sdc
-	$(call orfs_eco,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/cdd_top_eco/physical.tcl RUN_LOG_NAME_STEM=5_1_eco_physical)
-	touch $$@
-
-$(BUILD)/cdd_top/stamps/$(1)_route.done: $(BUILD)/cdd_top/stamps/$(1)_grt.done flow/cdd_top_eco/route.tcl
-	$(call orfs_eco,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/cdd_top_eco/route.tcl RUN_LOG_NAME_STEM=5_2_eco_route)
-	touch $$@
-
-$(BUILD)/cdd_top/stamps/$(1)_final.done: $(BUILD)/cdd_top/stamps/$(1)_route.done
-	$(call orfs_eco,$(1),do-6_final.sdc do-6_report)
-	$(call orfs_eco,$(1),do-gds)
-	touch $$@
-
-.PHONY: $(1)-report
-$(1)-report: $(BUILD)/cdd_top/stamps/$(1)_final.done flow/cdd_top_eco/report.tcl
-	$(call orfs_eco,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/cdd_top_eco/report.tcl RUN_LOG_NAME_STEM=6_eco_report)
-endef
-$(foreach variant,eco eco_trial,$(eval $(call eco_stages,$(variant))))
-
-# The functional patch starts the ECO's physical steps.
-$(call eco_results,eco)/eco_patch.odb: $(BUILD)/eco/stamps/patch.done ;
-
-# The stand-in patch for the trial: 69 gates in front of the scaler's norm
-# and mantissa registers and the register port's read data and state, and
-# 40 flops beside them.
-$(call eco_results,eco_trial)/eco_patch.odb: $(call results,cdd_top)/6_final.odb flow/cdd_top_eco/trial_patch.tcl
-	$(call orfs_eco,eco_trial,run,RUN_SCRIPT=$(CURDIR)/flow/cdd_top_eco/trial_patch.tcl \
-	  RUN_LOG_NAME_STEM=5_0_trial_patch)
-
-.PHONY: eco-trial-grt eco-trial eco-trial-final eco-grt eco-physical eco-final
-eco-trial-grt: $(BUILD)/cdd_top/stamps/eco_trial_grt.done
-eco-trial: $(BUILD)/cdd_top/stamps/eco_trial_route.done
-eco-trial-final: $(BUILD)/cdd_top/stamps/eco_trial_final.done
-eco-grt: $(BUILD)/cdd_top/stamps/eco_grt.done
-eco-physical: $(BUILD)/cdd_top/stamps/eco_route.done
-eco-final: $(BUILD)/cdd_top/stamps/eco_final.done
 
 # HAND-OFF VIEWS
 include flow/common/handoff.mk

@@ -100,14 +100,6 @@ if {$level eq "slice"} {
 # it, since case analysis does not pass through a register.
 set ::clock_tree_built 1
 read_sdc $sdc
-# CHECK_EXTRA_SDC adds constraints after the mode's, such as the user mask's
-# crossings of release 1.1.
-foreach extra [input CHECK_EXTRA_SDC ""] {
-  if {![file exists $extra]} {
-    stop "no constraints $extra"
-  }
-  read_sdc $extra
-}
 set select {func 1 mbist 0}
 if {[dict exists $select $mode]} {
   foreach slice $slices {

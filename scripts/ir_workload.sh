@@ -59,9 +59,7 @@ mkdir -p "$out"
 begin=$SECONDS
 "$PYTHON" scripts/ir_activity.py netlist "${netlists[0]}" --liberty "${liberty[@]}" --out "$out/cdd_slice.v" \
   || fail "cannot write the slice's simulation netlist"
-# IR_SOURCE names a patched copy of rtl/ and tb/, for the ECO'd top.
-source_root="${IR_SOURCE:-.}"
-sources=("$source_root/rtl/cdd_pkg.sv" "$source_root"/tb/models/*.sv "$source_root/tb/cdd_tb.sv" "$out/cdd_slice.v")
+sources=(rtl/cdd_pkg.sv tb/models/*.sv tb/cdd_tb.sv "$out/cdd_slice.v")
 if [[ "$level" == slice ]]; then
   scope="ir_activity/cdd_tb/dut/g_slice[0]/u_slice"
   traced='tracing_on -scope "ir_activity.cdd_tb.dut.g_slice[0].u_slice*"'

@@ -4,15 +4,13 @@ cd "$(dirname "$0")/.."
 
 usage() {
   cat <<'EOF'
-usage: scripts/mbist_netlist.sh [--out DIR] [--fault TEXT] [--rtl DIR] [--package FILE] [TOP.v SLICE.v]
+usage: scripts/mbist_netlist.sh [--out DIR] [--fault TEXT] [--rtl DIR] [TOP.v SLICE.v]
 
 Runs memory BIST through the TAP on the top's netlist with eight copies of the
 slice's netlist and the macro models, by default the final netlists of both
 levels. A second run with a stuck-at fault in every macro must set all 26
 fail bits. --fault TEXT puts a fault in the first run as well, in the macros
 whose instance names contain TEXT. --rtl DIR simulates the RTL in DIR instead.
---package FILE gives the netlists' package (default rtl/cdd_pkg.sv), which
-holds the IDCODE that the bench expects.
 EOF
 }
 
@@ -21,7 +19,6 @@ stdcell="$FLOW_HOME/platforms/asap7/verilog/stdcell"
 out=build/checks/mbist_netlist
 fault=
 rtl=
-package=rtl/cdd_pkg.sv
 netlists=()
 
 while (($#)); do
@@ -29,7 +26,6 @@ while (($#)); do
     --out) out="$2"; shift 2 ;;
     --fault) fault="$2"; shift 2 ;;
     --rtl) rtl="$2"; shift 2 ;;
-    --package) package="$2"; shift 2 ;;
     -h | --help) usage; exit 0 ;;
     -*) usage >&2; echo "MBIST FAIL: unknown option $1"; exit 1 ;;
     *) netlists+=("$1"); shift ;;
@@ -64,8 +60,7 @@ else
   ((${#netlists[@]} == 2)) || fail "give the top's netlist and the slice's"
   design="${netlists[*]}"
   [[ -d "$stdcell" ]] || fail "no ASAP7 cell models in $stdcell"
-  [[ -f "$package" ]] || fail "no package $package"
-  sources+=("$package")
+  sources+=(rtl/cdd_pkg.sv)
 
   # The platform has RVT models only. The LVT and SLVT cells have the same
   # function, so a copy of each netlist is read with RVT names.

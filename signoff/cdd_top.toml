@@ -64,7 +64,7 @@ reason = "BIST select and start are levels from the TAP; the error clear is a fo
 scheme = "synchroniser"
 from = ["u_bist_ctrl.done_q_reg", "u_bist_ctrl.pass_q_reg", "u_bist_ctrl.fail_q[*]_reg", "func_rst_reg", "bist_sel_reg", "live_reg", "loaded[*]_reg", "err[*]_reg", "clr_ack_reg", "running_reg"]
 to = ["u_bist_ctrl.u_status_sync.meta*", "u_reg_port.u_core_sync.meta*"]
-reason = "BIST status and core status are levels read by the TAP and the register port, and the clear acknowledge closes the four-phase handshake"
+reason = "BIST status and core status are levels read by the TAP and the register port, and the clear acknowledge closes the four-phase handshake. Pass and the fail bits settle a clk cycle before done rises and change a cycle after it falls, and every mode bounds these paths to one clk period, so a read that sees done set sees the final pass and fail bits"
 
 # SCAN
 [[inserted]]

@@ -6,11 +6,7 @@ CHECKS_THREADS ?= 2
 
 export FLOW_HOME
 
-# TOP_VARIANT=eco points every check at the ECO'd top of release 1.1.
-TOP_VARIANT ?= base
-checks_results = build/$(1)/results/asap7/$(1)/$(if $(filter cdd_top,$(1)),$(TOP_VARIANT),base)
-checks_top_reports = build/cdd_top/reports/asap7/cdd_top/$(TOP_VARIANT)
-checks_rtl = $(if $(filter eco,$(TOP_VARIANT)),build/eco/src/rtl,rtl)
+checks_results = build/$(1)/results/asap7/$(1)/base
 checks_netlist = $(firstword $(wildcard $(call checks_results,$(1))/6_final.v) \
   $(call checks_results,$(1))/1_2_yosys.v)
 
@@ -25,7 +21,7 @@ xcheck:
 	bash scripts/xcheck.sh --out $(CHECKS_DIR)/xcheck $(XCHECK_NETLISTS)
 
 xcheck-final:
-	bash scripts/xcheck.sh --out $(CHECKS_DIR)/xcheck_final --rtl $(checks_rtl) \
+	bash scripts/xcheck.sh --out $(CHECKS_DIR)/xcheck_final \
 	  $(call checks_results,cdd_top)/6_final.v $(call checks_results,cdd_slice)/6_final.v
 
 # SLVT SHARE
@@ -41,11 +37,7 @@ SCAN_LEVELS ?= slice top
 scan-shift:
 	@status=0; \
 	for level in $(SCAN_LEVELS); do \
-	  top_args=; \
-	  if [ $$level = top ] && [ $(TOP_VARIANT) != base ]; then \
-	    top_args="--odb $(call checks_results,cdd_top)/6_final.odb --chains $(checks_top_reports)/scan_chains.txt"; \
-	  fi; \
-	  bash scripts/scan_shift.sh --level $$level --out $(CHECKS_DIR)/scan_shift/$$level $$top_args || status=1; \
+	  bash scripts/scan_shift.sh --level $$level --out $(CHECKS_DIR)/scan_shift/$$level || status=1; \
 	done; \
 	exit $$status
 
@@ -54,15 +46,13 @@ scan-shift:
 MBIST_NETLISTS ?= $(call checks_results,cdd_top)/6_final.v $(call checks_results,cdd_slice)/6_final.v
 
 mbist-netlist:
-	bash scripts/mbist_netlist.sh --out $(CHECKS_DIR)/mbist_netlist --package $(checks_rtl)/cdd_pkg.sv \
+	bash scripts/mbist_netlist.sh --out $(CHECKS_DIR)/mbist_netlist \
 	  $(MBIST_NETLISTS)
 
 # FLAT TIMING
 # One OpenSTA session for each mode and corner, on both levels' routed
 # netlists and parasitics.
 FLAT_MODES ?= func shift mbist
-checks_top_files = TOP_NETLIST=$(call checks_results,cdd_top)/6_final.v TOP_SPEF=$(call checks_results,cdd_top)/6_final.spef \
-  CHECK_EXTRA_SDC=$(if $(filter eco,$(TOP_VARIANT)),flow/cdd_top_eco/user_mask.sdc)
 FLAT_CORNERS ?= ss ff
 
 flat-timing:
@@ -71,7 +61,7 @@ flat-timing:
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(CHECKS_DIR)/flat_timing/$$mode.$$corner.log; \
-	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/flat_timing $(checks_top_files) \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/flat_timing \
 	      $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl \
 	      > $$log 2>&1 || status=1; \
 	    grep '^FLAT' $$log || echo "FLAT FAIL: $$mode at $$corner gave no verdict, see $$log"; \
@@ -94,7 +84,6 @@ clock-insertion:
 	for corner in $(CLOCK_CORNERS); do \
 	  log=$(call clock_log,$$corner); \
 	  CHECK_LEVEL=$(CLOCK_LEVEL) CHECK_MODE=func CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS_DIR)/clock_insertion \
-	    $(checks_top_files) \
 	    $(STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_insertion.tcl \
 	    > $$log 2>&1 || status=1; \
 	  grep -E '^(CLOCK|FLAT|GROUP|GOAL)' $$log || echo "CLOCK FAIL: $$corner gave no verdict, see $$log"; \

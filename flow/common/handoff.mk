@@ -1,26 +1,16 @@
 # HAND-OFF VIEWS
 # make handoff builds both levels first, and make handoff-views writes the
 # views from the routed databases as they are.
+HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift mbist
 HANDOFF_MEMORIES := fakeram_256x64 fakeregfile_128x64 fakeram7_128x64
 HANDOFF_JOBS ?= $(NUM_CORES)
-
-# The top's views come from TOP_VARIANT: base for release 1.0, eco for the
-# ECO'd top of release 1.1.
-TOP_VARIANT ?= base
-handoff_suffix := $(if $(filter base,$(TOP_VARIANT)),,_$(TOP_VARIANT))
-handoff_top_results := $(BUILD)/cdd_top/results/asap7/cdd_top/$(TOP_VARIANT)
-handoff_results = $(if $(filter cdd_top,$(1)),$(handoff_top_results),$(call results,$(1)))
-handoff_variant = $(if $(filter cdd_top,$(1)),FLOW_VARIANT=$(TOP_VARIANT) \
-  $(if $(filter eco,$(TOP_VARIANT)),HANDOFF_EXTRA_SDC=$(CURDIR)/flow/cdd_top_eco/user_mask.sdc))
-handoff_built := $(if $(filter base,$(TOP_VARIANT)),$(BUILD)/cdd_top/stamps/final.done,$(BUILD)/cdd_top/stamps/eco_final.done)
-VIEWS_top := $(BUILD)/cdd_top/views$(handoff_suffix)
-HANDOFF := $(BUILD)/handoff$(handoff_suffix)
+VIEWS_top := $(BUILD)/cdd_top/views
 
 .PHONY: handoff handoff-views handoff-check
 
-handoff: $(handoff_built) $(BUILD)/cdd_slice/stamps/views.done
+handoff: $(BUILD)/cdd_top/stamps/final.done $(BUILD)/cdd_slice/stamps/views.done
 	$(MAKE) --no-print-directory handoff-views
 	$(MAKE) --no-print-directory handoff-check
 
@@ -28,28 +18,27 @@ handoff: $(handoff_built) $(BUILD)/cdd_slice/stamps/views.done
 # Written as the slice's are for the top's flow: one corner a session, from
 # the functional SDC without its driving cell. The sessions share the
 # constraint file that views.tcl writes, so they run one after another.
-$(BUILD)/cdd_top/stamps/views$(handoff_suffix).done: $(handoff_top_results)/6_final.odb $(handoff_top_results)/6_final.spef \
+$(BUILD)/cdd_top/stamps/views.done: $(call results,cdd_top)/6_final.odb $(call results,cdd_top)/6_final.spef \
     flow/common/views.tcl flow/cdd_top/func.sdc $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_slice)/cdd_slice_$(corner).lib)
 	mkdir -p $(VIEWS_top) $(dir $@)
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call orfs,cdd_top,run,RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner VIEWS_CORNER=$$corner VIEWS_DIR=$(CURDIR)/$(VIEWS_top) \
-	    CORNERS=$$corner $(call handoff_variant,cdd_top)); done
+	    CORNERS=$$corner); done
 	touch $@
 
 $(VIEWS_top)/cdd_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS_top)/cdd_top_$(corner).lib): \
-    $(BUILD)/cdd_top/stamps/views$(handoff_suffix).done ;
+    $(BUILD)/cdd_top/stamps/views.done ;
 
 # PLAIN CONSTRAINTS
 # One session a mode and corner on the routed database, so that the port
 # delays that count from clock arrivals are written out as numbers.
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(call handoff_results,$(1))/6_final.odb $(call handoff_results,$(1))/6_final.spef \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(call results,$(1))/6_final.odb $(call results,$(1))/6_final.spef \
     flow/$(1)/$(2).sdc flow/common/handoff_sdc.tcl $(if $(filter cdd_top,$(1)),$(VIEWS_slice)/cdd_slice_$(3).lib)
 	mkdir -p $$(dir $$@)
 	$$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/handoff_sdc.tcl \
-	  RUN_LOG_NAME_STEM=handoff_$(2)_$(3) HANDOFF_MODE=$(2) HANDOFF_SDC=$(CURDIR)/$$@ CORNERS=$(3) \
-	  $(call handoff_variant,$(1)))
+	  RUN_LOG_NAME_STEM=handoff_$(2)_$(3) HANDOFF_MODE=$(2) HANDOFF_SDC=$(CURDIR)/$$@ CORNERS=$(3))
 endef
 
 # COPIES
@@ -66,14 +55,14 @@ HANDOFF_COPIES := \
   cdd_slice/cdd_slice.gds:$(VIEWS_slice)/cdd_slice.gds \
   cdd_slice/cdd_slice.lef:$(VIEWS_slice)/cdd_slice.lef \
   cdd_slice/cdd_slice.v:$(VIEWS_slice)/cdd_slice.v \
-  cdd_top/cdd_top.gds:$(handoff_top_results)/6_final.gds \
+  cdd_top/cdd_top.gds:$(call results,cdd_top)/6_final.gds \
   cdd_top/cdd_top.lef:$(VIEWS_top)/cdd_top.lef \
-  cdd_top/cdd_top.v:$(handoff_top_results)/6_final.v \
+  cdd_top/cdd_top.v:$(call results,cdd_top)/6_final.v \
   $(foreach corner,$(HANDOFF_CORNERS), \
     cdd_slice/cdd_slice_$(corner).lib:$(VIEWS_slice)/cdd_slice_$(corner).lib \
     cdd_slice/cdd_slice_$(corner).spef:$(VIEWS_slice)/cdd_slice.spef \
     cdd_top/cdd_top_$(corner).lib:$(VIEWS_top)/cdd_top_$(corner).lib \
-    cdd_top/cdd_top_$(corner).spef:$(handoff_top_results)/6_final.spef)
+    cdd_top/cdd_top_$(corner).spef:$(call results,cdd_top)/6_final.spef)
 
 $(foreach copy,$(HANDOFF_COPIES),$(eval $(call handoff_copy,$(word 1,$(subst :, ,$(copy))),$(word 2,$(subst :, ,$(copy))))))
 $(foreach level,cdd_slice cdd_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \

@@ -14,9 +14,6 @@ set target $::env(HANDOFF_SDC)
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $::env(BLOCK_DIR)/$mode.sdc
-if {[info exists ::env(HANDOFF_EXTRA_SDC)] && $::env(HANDOFF_EXTRA_SDC) ne ""} {
-  read_sdc $::env(HANDOFF_EXTRA_SDC)
-}
 
 # TOOL COPY
 set written $target.written

@@ -9,15 +9,13 @@ IR_POWER_BLOCK ?= signoff/cdd_top.power.toml
 
 export FLOW_HOME PYTHON
 
-TOP_VARIANT ?= base
-ir_results = build/$(1)/results/asap7/$(1)/$(if $(filter cdd_top,$(1)),$(TOP_VARIANT),base)
+ir_results = build/$(1)/results/asap7/$(1)/base
 IR_SLICE_ODB ?= $(call ir_results,cdd_slice)/6_final.odb
 IR_SLICE_SPEF ?= $(call ir_results,cdd_slice)/6_final.spef
 IR_SLICE_NETLIST ?= $(call ir_results,cdd_slice)/6_final.v
 IR_TOP_ODB ?= $(call ir_results,cdd_top)/6_final.odb
 IR_TOP_SPEF ?= $(wildcard $(call ir_results,cdd_top)/6_final.spef)
 IR_TOP_NETLIST ?= $(call ir_results,cdd_top)/6_final.v
-IR_TOP_SIGNOFF ?= build/signoff/$(if $(filter eco,$(TOP_VARIANT)),cdd_top_eco,cdd_top)/report.json
 IR_SLICE_LIB ?= build/cdd_slice/views/cdd_slice_typ.lib
 
 # The slice is fed where the top's M7 straps over slice 0 cross its M6 pins.
@@ -40,7 +38,7 @@ $(IR_DIR)/workload_slice/slice.saif: $(IR_SLICE_NETLIST) $(IR_BENCH)
 	  $(IR_SLICE_NETLIST)
 
 $(IR_DIR)/workload_top/top.saif: $(IR_SLICE_NETLIST) $(IR_TOP_NETLIST) $(IR_BENCH)
-	IR_SOURCE=$(if $(filter eco,$(TOP_VARIANT)),build/eco/src,.) scripts/ir_workload.sh --level top --out $(@D) --lanes $(LANES) --threads $(IR_THREADS) \
+	scripts/ir_workload.sh --level top --out $(@D) --lanes $(LANES) --threads $(IR_THREADS) \
 	  $(IR_SLICE_NETLIST) $(IR_TOP_NETLIST)
 
 # STATIC DROP
@@ -75,7 +73,7 @@ ir-maps: $(IR_DIR)/slice/summary.tsv $(IR_DIR)/top/summary.tsv
 	$(PYTHON) scripts/ir_map.py $(IR_DIR)/slice --level slice --limits signoff/cdd_slice.limits.toml \
 	  --signoff build/signoff/cdd_slice/report.json --images $(IR_IMAGES) --tile-um 1 || status=1; \
 	$(PYTHON) scripts/ir_map.py $(IR_DIR)/top --level top --limits signoff/cdd_top.limits.toml \
-	  --signoff $(IR_TOP_SIGNOFF) --images $(IR_IMAGES) --tile-um 4 || status=1; \
+	  --signoff build/signoff/cdd_top/report.json --images $(IR_IMAGES) --tile-um 4 || status=1; \
 	$(PYTHON) scripts/bump_map.py --die $$(awk -F'\t' '$$1 == "die_um" {print $$2}' $(IR_DIR)/top/summary.tsv) \
 	  --pitch $(call bump_setting,bump_pitch) --pad $(call bump_setting,bump_pad) --drop $(IR_DIR)/top \
 	  --image $(IR_IMAGES)/bump_map.png --table $(IR_BUMP_TABLE) --source "make ir-maps" || status=1; \
