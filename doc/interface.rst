@@ -194,10 +194,11 @@ Register port
 The port is a four-phase handshake on ``ctl_clk``. The requester raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The
 port performs the access and raises ``reg_ack`` (read data valid while it
-is high). The requester then lowers ``reg_req``, and the port lowers
-``reg_ack`` in the next cycle. A new request may start once ``reg_ack`` is
-low. ``reg_rdata`` changes only at the edge at which ``reg_ack`` rises, and
-a control reset clears it. An access to an unmapped address acknowledges,
+is high). The requester then lowers ``reg_req``. The port registers
+``reg_req`` first, so it lowers ``reg_ack`` at the second ``ctl_clk`` edge
+after ``reg_req`` falls. A new request may start once ``reg_ack`` is low.
+``reg_rdata`` changes only at the edge at which ``reg_ack`` rises, and a
+control reset clears it. An access to an unmapped address acknowledges,
 reads zero and writes nothing. While ``ctl_rst_n`` holds the control domain
 in reset, ``reg_ack`` stays low, and a request pending at the release is
 served after it.
@@ -216,9 +217,10 @@ served after it.
    * - 0x04
      - ``STATUS``
      - RO
-     - [0] core in reset or held, [1] sweep running, [3:2] bank pair 0
-       and 1 loaded, [4] live bank pair, [5] BIST select, [6] BIST done,
-       [7] BIST pass
+     - [0] core in reset or held, [1] sweep running, from a symbol's
+       start until its last window has run, [3:2] bank pair 0 and 1
+       loaded, [4] live bank pair, [5] BIST select, [6] BIST done, [7]
+       BIST pass
    * - 0x08
      - ``ERROR``
      - RW1C
@@ -240,15 +242,16 @@ served after it.
        sweeps; [31:8] read 0 and ignore writes; reset to 0xFF by the
        control reset (release 1.1, unmapped in release 1.0)
 
-Writes to read-only registers are ignored, and ``reg_rdata`` is not
-defined while a write is acknowledged. In STATUS, bit 2 is bank pair 0 and
-bit 3 pair 1; after a case of two RBs it reads 0x18 (pair 1 live, pair 0
-retired), after a case of one RB 0x04.
+Bits not listed read 0 and ignore writes. Writes to read-only registers
+are ignored, and ``reg_rdata`` is not defined while a write is
+acknowledged. In STATUS, bit 2 is bank pair 0 and bit 3 pair 1; after a
+case of two RBs it reads 0x18 (pair 1 live, pair 0 retired), after a case
+of one RB 0x04.
 
-STATUS and BIST_FAIL are read through level synchronizers and may lag the
-core by up to three ``ctl_clk`` cycles. A write to ERROR is carried to
-``clk`` by a four-phase request; its ack is not given until the clear has
-taken effect in ``clk``, so a read after the ack sees the cleared bits
+STATUS, ERROR and BIST_FAIL are read through level synchronizers and may
+lag the core by up to three ``ctl_clk`` cycles. A write to ERROR is carried
+to ``clk`` by a four-phase request; its ack is not given until the clear
+has taken effect in ``clk``, so a read after the ack sees the cleared bits
 unless the core set them again. A core setting a bit in the same ``clk``
 cycle as the clear leaves the bit set. The TAP and the register port share
 no writable state, so their order is free; both read the same BIST status.
@@ -375,16 +378,26 @@ Shift-DR and Shift-IR.
      - ``BYPASS``
      - 1 bit
 
-Timing of the holds, as the testbench checks them: the stream readies
-are low from the fourth ``clk`` edge after ``rst_n`` falls and the valids
-from the sixth, and all four ports stay idle through the second edge after
-``rst_n`` rises; ``reg_ack`` is low from the fourth ``ctl_clk`` edge of
-``ctl_rst_n``; the stream ports are idle within 12 ``clk`` edges of
-Update-DR of BIST select; a dropped symbol or load shows in ERROR within 40
-``clk`` cycles.
-
 A BIST run through the TAP: write BIST_CTRL = 01 (select), then 11 (start),
 poll BIST_STATUS until done, then write 00 and reset the core.
+
+Timing of the holds
+-------------------
+
+Edge 1 is the first rising edge of the clock after a pin changes, or after
+the edge at which a transfer takes place. A port that is low from edge n is
+sampled low at edge n and at every edge after it. The testbench checks
+these edges:
+
+* The stream readies are low from the fourth ``clk`` edge after ``rst_n``
+  falls and the valids from the sixth, and all four stream ports stay idle
+  through the second edge after ``rst_n`` rises.
+* ``reg_ack`` is low from the fourth ``ctl_clk`` edge after ``ctl_rst_n``
+  falls.
+* The stream ports are idle within 12 ``clk`` edges of Update-DR of BIST
+  select.
+* A dropped symbol or load shows in ERROR within 40 ``clk`` cycles of the
+  transfer of the beat or word that causes the drop.
 
 Slice ports
 -----------

@@ -40,7 +40,8 @@ result.
    * - channel h
      - 10-bit signed I and Q
      - three entries per 64-bit word, entry j in bits [20j+19:20j], I in
-       the low 10 bits of the entry, Q in the high 10; bits [63:60] zero
+       the low 10 bits of the entry, Q in the high 10; bits [63:60]
+       reserved, ignored
    * - residual r
      - 16-bit signed I and Q
      - one per 32-bit lane on the ports (I in [15:0], Q in [31:16]); two
@@ -54,7 +55,7 @@ result.
    * - inverse norm
      - 16-bit unsigned mantissa m, 5-bit shift e
      - two per 64-bit word, 32 bits each: m in [15:0], e in [20:16],
-       [31:21] zero; the even norm in [31:0]
+       [31:21] reserved, ignored; the even norm in [31:0]
    * - delta and estimate
      - 16-bit signed I and Q
      - I in [15:0], Q in [31:16]; two estimates per 64-bit word
@@ -70,10 +71,9 @@ clamping to [-32768, 32767]:
 * Update per antenna: ``pI = hI*dI - hQ*dQ``, ``pQ = hI*dQ + hQ*dI`` (27
   bits), then ``r = sat16(r - rnd(p, 9))``.
 
-The delta therefore carries 9 fractional bits relative to r/h. The reserved
-bits (channel [63:60], norm [31:21]) are ignored. The norm producer rounds
-half up, gives m = 65535 and e = 0 for a column energy of 512 or less, and
-chooses m and e so that ``m * 2^-(16+e)`` approximates
+The delta therefore carries 9 fractional bits relative to r/h. The norm
+producer rounds half up, gives m = 65535 and e = 0 for a column energy of
+512 or less, and chooses m and e so that ``m * 2^-(16+e)`` approximates
 ``2^9 / sum|h|^2`` over the 64 antennas; the chip treats m and e as opaque.
 
 Sweep, windows and the loop budget
@@ -198,7 +198,8 @@ complete symbol with RB number t is at the head of the queue:
    load can follow), and the symbol runs.
 3. Otherwise, if the idle pair is loaded with a block older than t, that
    block lost all its symbols. It is retired, sticky error ``CHN_UNUSED``
-   is set, and the sequencer waits for the next load.
+   is set, and the rules apply again, so the sequencer waits for the next
+   load unless rule 4 drops the symbol.
 4. Otherwise, if the idle pair is loaded with a block newer than t, or the
    live pair holds a block newer than t, the symbol lost its channel load.
    The symbol is dropped whole (nothing leaves on ``rsd_out`` or
@@ -254,9 +255,11 @@ Further rules of the buffers:
 * The output buffer presents one beat; a pop removes it when the pop
   reaches the slice's input register, and the next beat appears one cycle
   later. The upper half of a word always follows its lower half. The top
-  pops only when no earlier pop is in flight, so ``rsd_out`` carries at
-  most two beats in five cycles, 240 cycles a symbol, within the 768 of a
-  sweep.
+  pops only when no earlier pop is in flight, so the pops bring at most two
+  beats in five cycles, 240 cycles a symbol, within the 768 of a sweep.
+  The ``rsd_out`` port holds up to three beats (two queue entries and the
+  port register), and after a stall of ``rsd_out_ready`` the three can
+  leave in consecutive cycles.
 * ``obuf_empty`` falls when a last-user command is registered and rises
   after the last upper half is popped, so it also covers words still in
   the update pipeline.
@@ -324,15 +327,24 @@ dropped symbol. If an odd number of its beats was broadcast, one zero beat
 is added so the slices' pairing of beats into words stays aligned. Only the
 regions it reached are cleared (group 1 only if a beat from 48 on was
 broadcast), and the clear goes out after eight cycles without a broadcast
-with every staging buffer empty. ``rsd_in_ready`` falls in the cycle after
-the drop.
+with every staging buffer empty. A symbol of one beat, with ``first`` and
+``last`` together, sets ``RSD_ALIGN`` but is discarded without broadcast,
+so nothing needs clearing and ``rsd_in_ready`` stays high.
+
+Both inputs register their ready and have a skid, so one more beat or word
+can be taken after the one that ends a load or causes a drop. Counted as in
+the interface note (section Timing of the holds), ``rsd_in_ready`` is low
+from the second ``clk`` edge after the beat that causes a drop is taken.
+``chn_in_ready`` is low by the third edge after word 2,095 is taken. It
+needs the third edge when word 2,095 waits for a norm-memory read of the
+sweep, and one word of the next load is taken meanwhile.
 
 While two complete symbols wait to start or to be dropped, the input port
-holds the first beat of a third, so a drop under rule 4 cannot deadlock. A
-symbol dropped under rule 4 is cleared once its group 1 region is full and
-``WINDOW`` + 16 cycles after the last window was issued; after any retire
-or drop the sequencer waits eight cycles before its next decision.
-``chn_in_ready`` falls in the cycle after word 2,095.
+takes at most two beats of a third, so a drop under rule 4 cannot
+deadlock. A symbol dropped under rule 4 is cleared once its group 1 region
+is full and ``WINDOW`` + 16 cycles after the last window was issued; after
+any retire or drop the sequencer waits eight cycles before its next
+decision.
 
 Estimates
 ---------
@@ -381,8 +393,8 @@ of either side alone, in any cycle of a transfer, leaves no false event on
 the other side.
 
 No port accepts a transfer while the logic behind it is in reset: the four
-stream ports show ready and valid low, and ``reg_ack`` stays low. The
-stream readies are low three ``clk`` edges after ``rst_n`` falls. From
+stream ports show ready and valid low, and ``reg_ack`` stays low, from the
+edges given in the interface note (section Timing of the holds). From
 power-up the functional core stays in reset until the first core reset. The
 error-clear handshake and the sticky bits are reset by a core reset only,
 not by the BIST hold. After a core reset no bank pair is live and the live
