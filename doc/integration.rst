@@ -85,6 +85,10 @@ Clocks
      - 10 ns, asynchronous to ``clk``
      - register port, TAP (``ctl_clk`` is TCK)
 
+In func ``clk`` may run at any period from 943 ps to 10 ns. ``ctl_clk``
+may stop at 0 between register accesses, as IEEE 1149.1 allows for TCK.
+The control domain keeps its state and the core runs on.
+
 Both clock pins are driven by ``BUFx4_ASAP7_75t_R`` in the constraints.
 Every path between the two clocks ends on a synchronizer and is bounded to
 one core period, so the chip needs no phase relation between them.

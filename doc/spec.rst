@@ -408,12 +408,12 @@ Memory BIST
 -----------
 
 BIST select and start are bits of the TAP's BIST control register in the
-``ctl_clk`` domain, carried into ``clk`` by level synchronizers. Start
-acts on its synchronized rising edge. While select is set the 26 wrappers
-route the macros to the BIST engines. The slice BIST engine tests the
-three slice macros and the top engine the norm and estimate memories, all
-in parallel at speed, with March C- and backgrounds of all zeros and all
-ones: (w0) up (r0,w1) up (r1,w0) down (r0,w1) down (r1,w0) (r0).
+``ctl_clk`` domain, carried into ``clk`` by level synchronizers. While
+select is set the 26 wrappers route the macros to the BIST engines. The
+slice BIST engine tests the three slice macros and the top engine the norm
+and estimate memories, all in parallel at speed, with March C- and
+backgrounds of all zeros and all ones: (w0) up (r0,w1) up (r1,w0) down
+(r0,w1) down (r1,w0) (r0).
 
 From BIST entry (select seen in ``clk``) until a core reset after BIST
 exit, the core's functional logic is held in its synchronous reset, so all
@@ -421,14 +421,14 @@ four stream ports show ready and valid low and every region, bank and
 buffer flag is clear. Memory contents are lost and a channel load must
 follow.
 
-A run starts on the synchronized rising edge of start with select set;
-after a core reset start must go low before a new run. The select and start
-synchronizers are not reset by a core reset, so a core reset during BIST
-keeps the hold. ``ctl_rst_n`` is also synchronized into ``clk``, and select
-reads 0 from its fall; Test-Logic-Reset clears the BIST control register.
-Each engine runs March C- once on all-zero and all-one data (2,562 cycles
-in the slice). BIST done is reported 16 ``clk`` cycles after every engine
-has finished.
+A run starts when start and select are both seen set in ``clk``, so an
+update from 00 to 11 starts one too. After a core reset start must go low
+before a new run. The select and start synchronizers are not reset by a
+core reset, so a core reset during BIST keeps the hold. ``ctl_rst_n`` is
+also synchronized into ``clk``, and select reads 0 from its fall;
+Test-Logic-Reset clears the BIST control register. Each engine runs March
+C- once on all-zero and all-one data (2,562 cycles in the slice). BIST done
+is reported 16 ``clk`` cycles after every engine has finished.
 
 BIST status (done, pass and one fail bit per macro) is sticky until the
 next start or a core reset, and is carried back to ``ctl_clk`` by level
@@ -494,6 +494,9 @@ Clocks and modes
    * - mbist
      - test_mode 0, scan_en 0, BIST select 1
      - clk 0.943 ns, ctl_clk 10 ns
+
+Sign-off times the modes at these periods. In func ``clk`` may also run at
+any period from 0.943 ns to 10 ns.
 
 Every flop except the TAP and the synchronizer first stages is on a scan
 chain. Chains hold one clock domain each and at most 1,200 flops. Each
