@@ -206,31 +206,41 @@ Resets).
    * - Reset
      - Minimum low time, clock running
      - Clears
-   * - ``rst_n``
+   * - ``rst_n`` alone
      - 8 ``clk`` cycles
-     - the core: sequencer, stream ports, flags, pipelines, sticky errors,
-       BIST engines and the BIST hold
-   * - ``ctl_rst_n``
+     - the core: sequencer, stream ports, pipelines, sticky errors, BIST
+       engines and the BIST hold; the channel blocks in the bank pairs are
+       kept
+   * - ``ctl_rst_n`` alone
      - 4 ``ctl_clk`` cycles
      - the TAP, the BIST control register and the register port
+   * - both, a common reset
+     - each its own, and both low together for 8 ``clk`` cycles
+     - both of the above, and the bank pairs' loaded flags, so no channel
+       block from before it is used
 
 We expect the chip to bring the block up as follows:
 
 #. Start ``clk`` and ``ctl_clk`` with both resets low.
 #. Hold both resets for at least their minimum lengths, then release them
-   in either order. From power-up the core stays in reset until ``rst_n``
-   has been low for its minimum length and released.
+   in either order. This is a common reset. From power-up the core stays
+   in reset until ``rst_n`` has been low for its minimum length and
+   released.
 #. Load a channel block (2,096 words on ``chn_in``) before the first
-   symbol of that RB. The first load after a core reset goes to bank
+   symbol of that RB. The first load after a common reset goes to bank
    pair 0.
 #. Send symbols. After a core reset each stream input drops beats until
    the next one with ``first``, so the block joins the daisy chain at the
    next symbol or load.
 
 A core reset of one chip alone costs at most the symbol and the channel
-load in flight. A successor that received part of that symbol drops it and
-sets its ``RSD_ALIGN`` error (specification, section Stream alignment and
-errors). A control reset alone leaves the core running, unless BIST was
+load in flight. The channel blocks that were complete in its banks are
+kept, and the later symbols of their RBs run on them, so no producer sends
+a load again. A successor that received part of that symbol drops it and sets its
+``RSD_ALIGN`` error (specification, section Stream alignment and errors).
+A reset of every chip in the chain is a common reset (both resets), after
+which no block from before it serves a symbol, so every chip needs a new
+load. A control reset alone leaves the core running, unless BIST was
 selected, in which case the core stays held until a core reset.
 
 TAP and memory BIST
@@ -273,7 +283,7 @@ Memory BIST runs March C- at speed on all 26 macros in parallel, with
    engine, which has the largest macros, and 16 more before done.
 #. Write ``BIST_CTRL`` = 00, pulse ``rst_n``, and load the channels again.
    The memory contents are lost, and the core stays held until that core
-   reset.
+   reset. The first load after it goes to bank pair 0.
 
 The register port shows the same status in ``STATUS`` and ``BIST_FAIL``,
 so the chip may poll either. The fail bits map to the macros as in the

@@ -176,8 +176,8 @@ u)*6 + kk`` sits in word ``n / 2``, half ``n % 2``. A channel bank and the
 norm bank of the same number form one bank pair and swap together.
 
 Each bank pair has a loaded flag and an RB number. One bank pair is live
-(used by sweeps) and the other idle. A channel load always writes the idle
-pair. The loaded flag is set when word 2,095 arrives with ``chn_in_last``,
+(used by sweeps) and the other idle, and the live pointer names the live
+one. A channel load always writes the idle pair. The loaded flag is set when word 2,095 arrives with ``chn_in_last``,
 and the RB number is taken from ``chn_in_rb`` on word 0. ``chn_in_ready``
 is low while the idle pair is loaded and not yet used.
 
@@ -213,8 +213,20 @@ not accepted, so an error in a load queued behind it is seen only after
 that block is used or retired.
 
 In normal operation an RB has 14 symbols and rule 2 swaps the banks before
-its first symbol. After a reset no pair is live, and the first load goes to
-bank pair 0.
+its first symbol.
+
+A core reset alone keeps both pairs' loaded flags, their RB numbers and the
+live pointer, since the channel banks and the norm memory keep their
+contents. The symbols of a block that was complete before the reset
+therefore run on it after the reset. A load in flight at the reset is lost.
+Its pair stays not loaded, and the rest of the load is discarded under
+``CHN_ALIGN``, since it comes without ``first``. The flags are cleared and
+the live pointer returns to pair 1, so that the first load goes to pair 0,
+by:
+
+* the BIST hold, which loses the memory contents;
+* a common reset (section Resets);
+* power-up, until the first core reset.
 
 Residual memory, regions and buffers
 ------------------------------------
@@ -371,19 +383,31 @@ synchronous reset. Each slice retimes the core reset once more.
 
    * - Reset
      - Minimum low time
-     - What it does alone
-   * - ``rst_n``
+     - What it does
+   * - ``rst_n`` alone
      - 8 ``clk`` cycles
-     - clears the sequencer, stream ports, flags, buffers' valid bits,
-       pipelines, sticky errors, BIST engines and the BIST hold; memory
-       contents stay but are marked invalid; the control domain keeps
-       running, and a register read of status during the reset is served
-   * - ``ctl_rst_n``
+     - clears the sequencer, stream ports, region, buffer and estimate
+       batch flags, buffers' valid bits, pipelines, sticky errors, BIST
+       engines and the BIST hold; memory contents stay, and the bank pairs
+       keep their loaded flags, RB numbers and the live pointer; the
+       control domain keeps running, and a register read of status during
+       the reset is served
+   * - ``ctl_rst_n`` alone
      - 4 ``ctl_clk`` cycles
      - resets the TAP (Test-Logic-Reset, IDCODE selected), the BIST
        control register and the register port; the core keeps running;
        when BIST select was set, BIST ends, and the core stays held until
        a core reset
+   * - both, a common reset
+     - each its own, and both low together for 8 ``clk`` cycles
+     - what each does alone, and it clears both bank pairs' loaded flags
+       and returns the live pointer to pair 1
+
+A common reset is ``rst_n`` low while ``ctl_rst_n`` is also low, as
+``clk`` sees the control reset through its pin synchronizer
+(``u_bist_ctrl.u_pin_sync``). The bring-up in the integration notes
+(section Resets) is a common reset. A reset of every chip in the chain is a
+common reset too, so no block from before it serves a symbol.
 
 The minimum for ``rst_n`` covers two synchronizer stages, one slice
 retiming stage and the longest handshake the reset clears (the four-phase
@@ -397,8 +421,7 @@ stream ports show ready and valid low, and ``reg_ack`` stays low, from the
 edges given in the interface note (section Timing of the holds). From
 power-up the functional core stays in reset until the first core reset. The
 error-clear handshake and the sticky bits are reset by a core reset only,
-not by the BIST hold. After a core reset no bank pair is live and the live
-pointer reads pair 1, so the first load goes to pair 0.
+not by the BIST hold.
 
 In release 1.1 a control reset also returns the pending user mask in
 ``clk`` to 0xFF, and a core reset alone keeps it. The minimum lengths above
@@ -417,9 +440,9 @@ backgrounds of all zeros and all ones: (w0) up (r0,w1) up (r1,w0) down
 
 From BIST entry (select seen in ``clk``) until a core reset after BIST
 exit, the core's functional logic is held in its synchronous reset, so all
-four stream ports show ready and valid low and every region, bank and
-buffer flag is clear. Memory contents are lost and a channel load must
-follow.
+four stream ports show ready and valid low, every region, bank and buffer
+flag is clear, and the live pointer is at pair 1. Memory contents are lost
+and a channel load must follow.
 
 A run starts when start and select are both seen set in ``clk``, so an
 update from 00 to 11 starts one too. After a core reset start must go low
