@@ -86,8 +86,9 @@ Clocks
      - register port, TAP (``ctl_clk`` is TCK)
 
 In func ``clk`` may run at any period from 943 ps to 10 ns. ``ctl_clk``
-may stop at 0 between register accesses, as IEEE 1149.1 allows for TCK.
-The control domain keeps its state and the core runs on.
+may stop at 0 between register accesses and in any TAP state, as IEEE
+1149.1 allows for TCK. The control domain keeps its state and the core
+runs on.
 
 Both clock pins are driven by ``BUFx4_ASAP7_75t_R`` in the constraints.
 Every path between the two clocks ends on a synchronizer and is bounded to
@@ -246,12 +247,13 @@ selected, in which case the core stays held until a core reset.
 TAP and memory BIST
 -------------------
 
-The TAP follows the IEEE 1149.1 state machine on ``ctl_clk``: ``tms`` and
-``tdi`` are sampled on the rising edge and ``tdo`` changes on the falling
-edge. It has no TRST pin. It is reset by ``ctl_rst_n`` or by five cycles
-with ``tms`` high. The instruction register is 4 bits wide. There is no
-boundary register, so the TAP is not a complete IEEE 1149.1
-implementation and offers no SAMPLE/PRELOAD or EXTEST.
+The TAP follows the IEEE 1149.1 state machine on ``ctl_clk``. ``tms`` and
+``tdi`` are sampled on the rising edge, and ``tdo``, the instruction (in
+Update-IR) and ``BIST_CTRL`` (in Update-DR) change on the falling edge. It
+has no TRST pin. It is reset by ``ctl_rst_n`` or by five cycles with
+``tms`` high. The instruction register is 4 bits wide. There is no boundary
+register, so the TAP is not a complete IEEE 1149.1 implementation and
+offers no SAMPLE/PRELOAD or EXTEST.
 
 .. list-table::
    :header-rows: 1
@@ -276,11 +278,13 @@ Memory BIST runs March C- at speed on all 26 macros in parallel, with
 ``clk`` at its functional period. The procedure is:
 
 #. Write ``BIST_CTRL`` = 01 (select). From then on the core is held in
-   reset and the four stream ports go idle.
+   reset and the four stream ports go idle (interface note, section Timing
+   of the holds).
 #. Write ``BIST_CTRL`` = 11 (start).
-#. Read ``BIST_STATUS`` until done is set, then read pass and the fail
-   bits. A run takes about 2,600 ``clk`` cycles: 2,562 for the slice
-   engine, which has the largest macros, and 16 more before done.
+#. Read ``BIST_STATUS`` until done is set. Pass and the fail bits of the
+   read that shows done are final. A run takes about 2,600 ``clk``
+   cycles: 2,562 for the slice engine, which has the largest macros, and
+   16 more before done.
 #. Write ``BIST_CTRL`` = 00, pulse ``rst_n``, and load the channels again.
    The memory contents are lost, and the core stays held until that core
    reset. The first load after it goes to bank pair 0.

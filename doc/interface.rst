@@ -357,6 +357,11 @@ complete IEEE 1149.1 implementation (no SAMPLE/PRELOAD or EXTEST). An
 instruction not listed selects BYPASS. ``tdo`` is driven low outside
 Shift-DR and Shift-IR.
 
+As IEEE 1149.1 requires, the instruction takes effect at the falling edge
+of ``ctl_clk`` in Update-IR and BIST_CTRL at the falling edge in Update-DR.
+``ctl_clk`` may rest at 0 in any state, and the TAP keeps its state and
+registers.
+
 .. list-table::
    :header-rows: 1
 
@@ -370,7 +375,7 @@ Shift-DR and Shift-IR.
    * - 0b1000
      - ``BIST_CTRL``
      - 2 bits: [0] select, [1] start; captures the current value, updates
-       on Update-DR
+       in Update-DR
    * - 0b1001
      - ``BIST_STATUS``
      - 28 bits: [0] done, [1] pass, [27:2] fail per macro as BIST_FAIL;
@@ -378,6 +383,12 @@ Shift-DR and Shift-IR.
    * - 0b1111
      - ``BYPASS``
      - 1 bit
+
+Pass and the fail bits settle at least one ``clk`` cycle before done rises
+and change only at least one ``clk`` cycle after done falls. They are
+therefore valid in any read in which done is 1, a BIST_STATUS capture or a
+STATUS read. A BIST_FAIL read gives the final fail bits as long as done
+stays set.
 
 A BIST run through the TAP: write BIST_CTRL = 01 (select), then 11 (start),
 poll BIST_STATUS until done, then write 00 and reset the core.
@@ -395,8 +406,8 @@ these edges:
   through the second edge after ``rst_n`` rises.
 * ``reg_ack`` is low from the fourth ``ctl_clk`` edge after ``ctl_rst_n``
   falls.
-* The stream ports are idle within 12 ``clk`` edges of Update-DR of BIST
-  select.
+* The stream ports are idle within 12 ``clk`` edges of the falling edge of
+  ``ctl_clk`` in Update-DR of BIST select.
 * A dropped symbol or load shows in ERROR within 40 ``clk`` cycles of the
   transfer of the beat or word that causes the drop.
 

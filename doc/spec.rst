@@ -431,12 +431,12 @@ Memory BIST
 -----------
 
 BIST select and start are bits of the TAP's BIST control register in the
-``ctl_clk`` domain, carried into ``clk`` by level synchronizers. While
-select is set the 26 wrappers route the macros to the BIST engines. The
-slice BIST engine tests the three slice macros and the top engine the norm
-and estimate memories, all in parallel at speed, with March C- and
-backgrounds of all zeros and all ones: (w0) up (r0,w1) up (r1,w0) down
-(r0,w1) down (r1,w0) (r0).
+``ctl_clk`` domain, loaded at the falling edge of ``ctl_clk`` in Update-DR
+and carried into ``clk`` by level synchronizers. While select is set the 26
+wrappers route the macros to the BIST engines. The slice BIST engine tests
+the three slice macros and the top engine the norm and estimate memories,
+all in parallel at speed, with March C- and backgrounds of all zeros and
+all ones: (w0) up (r0,w1) up (r1,w0) down (r0,w1) down (r1,w0) (r0).
 
 From BIST entry (select seen in ``clk``) until a core reset after BIST
 exit, the core's functional logic is held in its synchronous reset, so all
@@ -455,7 +455,9 @@ is reported 16 ``clk`` cycles after every engine has finished.
 
 BIST status (done, pass and one fail bit per macro) is sticky until the
 next start or a core reset, and is carried back to ``ctl_clk`` by level
-synchronizers, where the TAP and the register port read it.
+synchronizers, where the TAP and the register port read it. Pass and the
+fail bits change only while done is low, so done marks them valid
+(interface note, section TAP).
 
 Sticky errors
 -------------
@@ -812,6 +814,10 @@ stage of a ``cdd_sync``:
 * There are no clock groups and no blanket false paths, and no multicycle
   or false path within one clock. Every exception carries its reason in a
   comment above it.
+* The TAP's instruction and BIST control registers load on the falling
+  edge of ``ctl_clk``, as ``tdo`` does. Their paths to and from the
+  rising-edge registers of ``ctl_clk`` are half-cycle paths of 5 ns, which
+  every mode times without an exception.
 
 Release 1.1 adds two synchronizers and the held user mask, a qualified
 crossing without a synchronizer (section Release 1.1: user mask).
