@@ -224,9 +224,9 @@ We expect the chip to bring the block up as follows:
 
 #. Start ``clk`` and ``ctl_clk`` with both resets low.
 #. Hold both resets for at least their minimum lengths, then release them
-   in either order. This is a common reset. From power-up the core stays
-   in reset until ``rst_n`` has been low for its minimum length and
-   released.
+   in either order. This is a common reset, which the bring-up needs to
+   clear the bank flags. From power-up the core stays in reset until
+   ``rst_n`` has been low for its minimum length and released.
 #. Load a channel block (2,096 words on ``chn_in``) before the first
    symbol of that RB. The first load after a common reset goes to bank
    pair 0.

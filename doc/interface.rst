@@ -220,8 +220,8 @@ served after it.
      - [0] core in reset or held, [1] sweep running, from a symbol's
        start until its last window has run, [3:2] bank pair 0 and 1
        loaded, [4] live bank pair, [5] BIST select, [6] BIST done, [7]
-       BIST pass; [4:2] is kept by a core reset alone and reads 0b100
-       from power-up, in a BIST hold and after a common reset
+       BIST pass; [4:2] is kept by a core reset alone and reads 0b100 in
+       a BIST hold and after a common reset
    * - 0x08
      - ``ERROR``
      - RW1C

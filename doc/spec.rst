@@ -226,7 +226,7 @@ by:
 
 * the BIST hold, which loses the memory contents;
 * a common reset (section Resets);
-* power-up, until the first core reset.
+* the hold of the core from power-up until the first core reset.
 
 Residual memory, regions and buffers
 ------------------------------------
@@ -418,9 +418,11 @@ the other side.
 
 No port accepts a transfer while the logic behind it is in reset: the four
 stream ports show ready and valid low, and ``reg_ack`` stays low, from the
-edges given in the interface note (section Timing of the holds). From
-power-up the functional core stays in reset until the first core reset. The
-error-clear handshake and the sticky bits are reset by a core reset only,
+edges given in the interface note (section Timing of the holds). The
+functional core is also held from power-up until the first core reset when
+the flop that marks that reset (``u_bist_ctrl.reset_seen``, which has no
+reset) powers up low. Its power-up value is not defined, so the bring-up
+must be a common reset. The error-clear handshake and the sticky bits are reset by a core reset only,
 not by the BIST hold.
 
 In release 1.1 a control reset also returns the pending user mask in
