@@ -8,9 +8,11 @@ the chip integrator what the block expects at its boundary and what comes
 with it. The ports and registers themselves are specified in the interface
 note, and the behaviour behind them in the specification.
 
-The figures come from the release 1.0 run of both levels
-(``runs/release_1_0.rst``). Each table below names the check that gives
-its figures.
+The block is release 1.0.1, which changes only the top's RTL of release 1.0
+(specification, section RTL freeze), so its top is laid out again. No run
+of release 1.0.1 is recorded in ``runs/`` yet, and the figures below come
+from the release 1.0 run of both levels (``runs/release_1_0.rst``). Each
+table names the check that gives its figures.
 
 Die and pins
 ------------
@@ -237,12 +239,12 @@ We expect the chip to bring the block up as follows:
 A core reset of one chip alone costs at most the symbol and the channel
 load in flight. The channel blocks that were complete in its banks are
 kept, and the later symbols of their RBs run on them, so no producer sends
-a load again. A successor that received part of that symbol drops it and sets its
-``RSD_ALIGN`` error (specification, section Stream alignment and errors).
-A reset of every chip in the chain is a common reset (both resets), after
-which no block from before it serves a symbol, so every chip needs a new
-load. A control reset alone leaves the core running, unless BIST was
-selected, in which case the core stays held until a core reset.
+a load again. A successor that received part of that symbol drops it and
+sets its ``RSD_ALIGN`` error (specification, section Stream alignment and
+errors). A reset of every chip in the chain is a common reset (both
+resets), after which no block from before it serves a symbol, so every chip
+needs a new load. A control reset alone leaves the core running, unless
+BIST was selected, in which case the core stays held until a core reset.
 
 TAP and memory BIST
 -------------------
@@ -263,7 +265,7 @@ offers no SAMPLE/PRELOAD or EXTEST.
      - Data register
    * - 0b0001
      - ``IDCODE``
-     - 32 bits, 0x1CDD0001 (release 1.1: 0x2CDD0001), selected after reset
+     - 32 bits, 0x1CDD0001, selected after reset
    * - 0b1000
      - ``BIST_CTRL``
      - 2 bits, [0] select, [1] start
@@ -467,26 +469,14 @@ figure that depends on them is an estimate:
   slice's Liberty model. The flat timing check, on both netlists with their
   parasitics, is the reference for paths between the levels.
 
-Release 1.1
------------
+Release 1.1, deferred
+---------------------
 
-Release 1.1 is not signed off yet (``runs/eco_1_1.rst``). It changes the
-block at its registers only: pins, outline, abstract and budgets stay as
-in release 1.0.
-
-- ``USER_MASK`` at byte address 0x14: bits [7:0], one bit a user, reset
-  0xFF by the control reset, read-write. A user whose bit is 0 gets a zero
-  delta at every subcarrier, so its estimates keep their start value and
-  the residual passes it unchanged, while the sweep and the streams keep
-  their timing. A write takes effect at the next resource block's first
-  symbol on the other bank pair, and is acknowledged once the core has
-  taken it (interface note, section User mask).
-- ``ID`` and the TAP's ``IDCODE`` read 0x2CDD0001, the revision in bits
-  [31:28], bit 0 still 1.
-- Scan: the new flops join chains of their own clock, so that on the first
-  ECO'd top chain 64 holds 559 flops, chain 65 559, chain 68 555 and chain
-  71 169; the other chains keep their lengths, and the longest chain is
-  still a slice's 692.
+Release 1.1, which would add the register ``USER_MASK`` at 0x14 and read
+0x2CDD0001 in ID and IDCODE, is deferred, and the block has neither. Its
+patches and ECO scripts stay in the tree outside the build and run at
+commit ``b58eb70`` (specification, section Release 1.1: user mask,
+deferred).
 
 Open items
 ----------

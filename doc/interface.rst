@@ -213,7 +213,7 @@ served after it.
    * - 0x00
      - ``ID``
      - RO
-     - 0x2CDD0001 (0x1CDD0001 in release 1.0)
+     - 0x1CDD0001
    * - 0x04
      - ``STATUS``
      - RO
@@ -236,12 +236,6 @@ served after it.
      - ``SCRATCH``
      - RW
      - 32 bits, no function, reset to 0
-   * - 0x14
-     - ``USER_MASK``
-     - RW
-     - [7:0] one bit per user, bit u set when user u takes part in
-       sweeps; [31:8] read 0 and ignore writes; reset to 0xFF by the
-       control reset (release 1.1, unmapped in release 1.0)
 
 Bits not listed read 0 and ignore writes. Writes to read-only registers
 are ignored, and ``reg_rdata`` is not defined while a write is
@@ -258,94 +252,9 @@ cycle as the clear leaves the bit set. The TAP and the register port share
 no writable state, so their order is free; both read the same BIST status.
 
 ID and the TAP's IDCODE read the same constant, so their order is free as
-well. In release 1.1 the version field [31:28] reads 2. Bit 0 is 1 and
-bits [27:1] are those of release 1.0.
-
-User mask
-~~~~~~~~~
-
-A user whose ``USER_MASK`` bit is 0 gets a delta of zero at every
-subcarrier, so its estimates are 0 and the residual passes it unchanged.
-Its windows still run, and the stream ports carry the same beats and words
-as with every bit set (specification, section Release 1.1: user mask).
-
-A write to ``USER_MASK`` takes ``reg_wdata[7:0]``. The port holds the value
-and carries it to ``clk`` by a four-phase request, and the core keeps it in
-its pending register. ``reg_ack`` rises only after the pending register
-holds the value. With ``clk`` at its functional period that is five
-``ctl_clk`` cycles later than the acknowledge of a read. A read returns the
-last value written, which the core then holds as its pending value.
-
-The pending value becomes the mask in use at the next bank switch. A
-switch is the start of the first symbol of an RB on the other bank pair,
-or the start of the first symbol after a core reset or BIST hold. The
-switch's first window already uses the new mask, and the mask in use stays
-for the whole RB. A retired block or a dropped symbol is no switch.
-
-The core takes a write at the ``clk`` edge at which its acknowledge
-``mask_ack`` rises. A switch loads the mask in use at the edge that ends
-its start cycle, at which the symbol start ``sym_start`` rises, and it
-loads the pending register as it stood before that edge. Seen at the
-ports, a write that meets a switch takes effect whole at that switch or at
-the next one.
-
-Where a mask write meets another request or a reset, the outcome is:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Case
-     - Outcome
-   * - write while an RB runs, no switch near
-     - the RB in progress keeps its mask, and the next switch loads the new
-       one
-   * - write meets a bank switch, ``mask_ack`` rises at an earlier edge
-       than the switch's
-     - the RB that starts at this switch uses the new mask from its first
-       window
-   * - write meets a bank switch, ``mask_ack`` rises at the switch's edge
-     - the RB that starts keeps the old mask, and the new one waits for the
-       next switch
-   * - two writes before one switch
-     - served in order, each acknowledged after the core has taken it; the
-       switch loads the later value
-   * - read after a write's acknowledge
-     - the written bits [7:0], with [31:8] zero
-   * - ``ctl_rst_n`` alone, no write in progress
-     - ``USER_MASK`` reads 0xFF and the pending register holds 0xFF; the RB
-       in progress keeps its mask and the next switch loads 0xFF
-   * - ``ctl_rst_n`` falls during a write
-     - the write is lost, even if its acknowledge rose before ``reg_ack``
-       went low; ``USER_MASK`` reads 0xFF and the next switch loads 0xFF
-   * - write requested while ``ctl_rst_n`` holds the port
-     - not accepted, ``reg_ack`` stays low; a request still high at the
-       release is served after it and taken whole
-   * - ``rst_n`` alone
-     - ``USER_MASK`` and the pending register keep their value, and the
-       first symbol after the reset uses it; a read during the reset is
-       served and returns that value
-   * - write requested during ``rst_n``
-     - the core takes the value in the first ``clk`` cycle after the core
-       reset ends, and the write is acknowledged after that
-   * - ``rst_n`` during a write
-     - the value is taken whole, before the reset or in the first ``clk``
-       cycle after it, and the write is acknowledged once it is taken
-   * - write during a BIST hold
-     - taken and acknowledged as usual; the first symbol after the core
-       reset that ends the hold uses it
-   * - both resets at their minimum length, in either order or together
-     - ``USER_MASK`` reads 0xFF and the pending register holds 0xFF; the
-       first symbol after both uses 0xFF unless the core takes a write
-       before it starts; a request held over both is served after the
-       control reset and acknowledged after the core reset ends
-   * - access in the first ``ctl_clk`` cycle after ``ctl_rst_n``
-     - a read returns 0xFF; a write is accepted and acknowledged as any
-       other, since the core's acknowledge is low by then
-   * - access in the first cycle after the core reset ends
-     - a write whose request waits at the core is taken in the first
-       ``clk`` cycle in which the core reset is low; a read returns the kept
-       value
+well. Address 0x14 is unmapped. The deferred release 1.1 would map
+``USER_MASK`` there and change ID and IDCODE (specification, section
+Release 1.1: user mask, deferred).
 
 TAP
 ---
@@ -370,8 +279,7 @@ registers.
      - Data register
    * - 0b0001
      - ``IDCODE``
-     - 32 bits, 0x2CDD0001 (0x1CDD0001 in release 1.0), selected after
-       reset
+     - 32 bits, 0x1CDD0001, selected after reset
    * - 0b1000
      - ``BIST_CTRL``
      - 2 bits: [0] select, [1] start; captures the current value, updates

@@ -20,9 +20,9 @@ holding eight antennas, and the top ``cdd_top``.
 The reference model in ``model/cdd_model.py`` is bit-exact with the RTL and
 is the arbiter of every rule below.
 
-Release 1.1 adds a user mask to the top as a functional ECO (section
-Release 1.1: user mask). Where it changes a rule of release 1.0, the rule
-below says so.
+This is release 1.0.1: release 1.0 with three changes of the top's RTL
+(section RTL freeze). Release 1.1, a user mask planned as a functional ECO,
+is deferred (section Release 1.1: user mask, deferred).
 
 Number formats
 --------------
@@ -157,7 +157,7 @@ The windows of a group issue back to back; the sequencer never stalls
 inside a group except ahead of the last-user window (below). Each (u,k)
 carries its batch, channel bank and norm bank bits down the pipeline, so
 the scaler of an RB's last windows still uses that RB's norms after the
-banks have swapped. In release 1.1 it carries its user's mask bit as well.
+banks have swapped.
 
 Channel banks
 -------------
@@ -177,9 +177,10 @@ norm bank of the same number form one bank pair and swap together.
 
 Each bank pair has a loaded flag and an RB number. One bank pair is live
 (used by sweeps) and the other idle, and the live pointer names the live
-one. A channel load always writes the idle pair. The loaded flag is set when word 2,095 arrives with ``chn_in_last``,
-and the RB number is taken from ``chn_in_rb`` on word 0. ``chn_in_ready``
-is low while the idle pair is loaded and not yet used.
+one. A channel load always writes the idle pair. The loaded flag is set
+when word 2,095 arrives with ``chn_in_last``, and the RB number is taken
+from ``chn_in_rb`` on word 0. ``chn_in_ready`` is low while the idle pair
+is loaded and not yet used.
 
 Bank selection by RB number
 ---------------------------
@@ -422,12 +423,8 @@ edges given in the interface note (section Timing of the holds). The
 functional core is also held from power-up until the first core reset when
 the flop that marks that reset (``u_bist_ctrl.reset_seen``, which has no
 reset) powers up low. Its power-up value is not defined, so the bring-up
-must be a common reset. The error-clear handshake and the sticky bits are reset by a core reset only,
-not by the BIST hold.
-
-In release 1.1 a control reset also returns the pending user mask in
-``clk`` to 0xFF, and a core reset alone keeps it. The minimum lengths above
-still hold (section Release 1.1: user mask).
+must be a common reset. The error-clear handshake and the sticky bits are
+reset by a core reset only, not by the BIST hold.
 
 Memory BIST
 -----------
@@ -780,8 +777,8 @@ judges the real paths across both levels.
 Clock-domain crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.0 every path between ``clk`` and ``ctl_clk`` ends on the first
-stage of a ``cdd_sync``:
+Every path between ``clk`` and ``ctl_clk`` ends on the first stage of a
+``cdd_sync``:
 
 .. list-table::
    :header-rows: 1
@@ -820,9 +817,6 @@ stage of a ``cdd_sync``:
   edge of ``ctl_clk``, as ``tdo`` does. Their paths to and from the
   rising-edge registers of ``ctl_clk`` are half-cycle paths of 5 ns, which
   every mode times without an exception.
-
-Release 1.1 adds two synchronizers and the held user mask, a qualified
-crossing without a synchronizer (section Release 1.1: user mask).
 
 Physical design flow
 --------------------
@@ -1011,9 +1005,25 @@ Changes after the freeze:
   in ``runs/``. The two-lane workload is still simulated by ``make
   lanes2`` (verification notes, section Two-lane workload).
 
-Release 1.1 leaves ``rtl/`` as it is. Its RTL change is the patch
-``eco/rtl.patch``, which ``make`` applies to a copy (section Release 1.1:
-user mask).
+* ``cdd_bist_ctrl.sv``, ``cdd_chn_in.sv``, ``cdd_sequencer.sv``,
+  ``cdd_top.sv``: a core reset alone keeps the bank pairs' loaded flags,
+  RB numbers and the live pointer, which the BIST hold, a common reset and
+  the hold from power-up clear (section Bank selection by RB number).
+  Reason: the integration notes (section Resets) promise that a core reset
+  of one chip costs at most the symbol and the load in flight, but the
+  core reset cleared the flags of complete blocks, and their symbols
+  waited under rule 5 for loads that the producer never sends again.
+* ``cdd_tap.sv``: the instruction register's output and ``BIST_CTRL`` load
+  at the falling edge of ``ctl_clk`` in Update-IR and Update-DR. Reason:
+  IEEE 1149.1 latches them on that edge, and with TCK resting at 0 after
+  it BIST select did not take effect.
+* ``cdd_bist_ctrl.sv``: BIST pass and the fail bits load only while done is
+  low. Reason: done and pass rose at one edge and crossed to ``ctl_clk`` as
+  separate bits, so a read could show done set with pass clear and no fail
+  bit.
+
+These three changes make release 1.0.1. They touch only the top, whose
+layout is built again from them. ID and IDCODE stay those of release 1.0.
 
 Continuous integration
 ----------------------
@@ -1072,278 +1082,32 @@ A miss that is known stands in ``signoff/pending`` under the key
 ``check_targets/ITEM`` with its figure. The check then reports it as open,
 and it fails on a row whose item passes.
 
-Release 1.1: user mask
-----------------------
+Release 1.1: user mask, deferred
+--------------------------------
 
-Release 1.1 lets a chip run a resource block with fewer than eight
-scheduled users. The top gains the register ``USER_MASK``, one bit per user
-of the chip (bit u for user u), reset to 0xFF. A user whose bit is 0 takes
-no part in a sweep. Its delta is exactly zero at every subcarrier of the
-RB, so its estimates are zero and the residual passes it unchanged. The
-user keeps its windows in the schedule. The address and the access rules
-of the register are in the interface note (section Register port).
+Release 1.1 was planned to let a chip run a resource block with fewer than
+eight scheduled users, as a functional ECO on the routed top of release
+1.0. It is deferred, and nothing of it is in the design above. It would
+add:
 
-The change is a functional ECO on the routed top of release 1.0. The slice,
-its views, the frozen RTL in ``rtl/`` and the scripts of release 1.0 stay
-as they are, so ``make`` still rebuilds release 1.0 exactly. The RTL change
-is the patch ``eco/rtl.patch``, which ``make eco-src`` applies to a copy of
-``rtl/`` and ``tb/`` in ``build/eco/src``. ``make eco-synth`` synthesizes
-that copy with the script and settings of release 1.0, and ``make
-eco-patch`` copies the logic of every new or changed register from its
-netlist into the routed top.
+* the register ``USER_MASK`` at 0x14, one bit per user, reset to 0xFF by
+  the control reset, where a user whose bit is 0 gets mantissa 0 and so a
+  delta of exactly zero, while the schedule and the streams stay as they
+  are;
+* ID and IDCODE 0x2CDD0001, the revision in the version field [31:28] and
+  bit 0 still 1.
 
-.. list-table::
-   :header-rows: 1
+The mask bit would be read from the mask in use when a window issues and
+travel with each (u,k) in the scaler's window queue, as the bank bit does.
+The ECO's layout would start with a trial insertion at the scaler and the
+register port (``runs/eco_trial.rst``), and its new flops would take new
+leaf buffers on the nearest branch of their clock tree, padded into the
+top's window.
 
-   * - File of the patched copy
-     - Change
-   * - ``cdd_mask_regs.sv`` (new)
-     - pending mask in ``clk``, taken from the control domain by a
-       four-phase request
-   * - ``cdd_reg_port.sv``
-     - ``USER_MASK``, its control copy, request and acknowledge
-   * - ``cdd_sequencer.sv``
-     - mask in use, one mask bit with every window command
-   * - ``cdd_scaler.sv``
-     - mask bit in the window queue, mantissa of a masked (u,k) taken as
-       zero
-   * - ``cdd_top.sv``
-     - connections of the above
-   * - ``cdd_pkg.sv``
-     - ``IDCODE`` 0x2CDD0001, version field [31:28] from 1 to 2
-
-After a reset ``USER_MASK`` is 0xFF and the chip computes exactly what
-release 1.0 computes. Only ID and IDCODE read differently.
-
-Mask path
-~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Register
-     - Clock
-     - Loaded
-   * - control copy
-     - ``u_reg_port.user_mask``
-     - ``ctl_clk``
-     - when the port accepts a write, a cycle before the request rises
-   * - request
-     - ``u_reg_port.mask_req``
-     - ``ctl_clk``
-     - raised once the synchronized acknowledge is low, dropped once it
-       is high
-   * - pending mask
-     - ``u_mask.pending``
-     - ``clk``
-     - synchronized request high, acknowledge low, no core reset, control
-       reset not seen
-   * - mask in use
-     - ``u_seq.mask_in_use``
-     - ``clk``
-     - a symbol starts on the other bank pair, or the first symbol after a
-       core reset or BIST hold starts
-   * - window bit
-     - none (``u_seq.win_mask`` is read from the mask in use)
-     - ``clk``
-     - in the cycle of ``win_valid``, the bit of the window's user
-   * - queue entry
-     - ``u_scaler.queue_mask``
-     - ``clk``
-     - with the window's bank, group, user and batch
-   * - fetch bit
-     - ``u_scaler.read_mask``
-     - ``clk``
-     - with the norm read address of the (u,k)
-   * - norm and mantissa
-     - ``u_scaler.norm``, ``u_scaler.mantissa_q_n``
-     - ``clk``
-     - the norm word is taken, mantissa 0 for a masked (u,k)
-
-A write holds its value in the control copy and raises ``mask_req`` in
-the next cycle. Only the request is synchronized into ``clk``. The core
-takes the control copy into the pending register when it sees the request
-and its acknowledge is low, and raises ``mask_ack`` at the same edge. The
-control copy stays stable from a cycle before the request rises until the
-port has seen the acknowledge, so the core never samples a changing value.
-The port then drops the request and acknowledges the write in the next
-cycle, so a write is acknowledged only after the core has taken it. The
-core drops ``mask_ack`` once it sees the request low, and the next write
-raises its request only after the synchronized acknowledge is low. This is
-the handshake of the error clear, with the data held instead of passed
-through the synchronizer.
-
-A read of ``USER_MASK`` returns the control copy. At every acknowledge it
-equals the pending register, because the core has taken the value by then
-and a control reset returns both to 0xFF.
-
-The sequencer copies the pending register into the mask in use when a
-symbol starts on the other bank pair (rule 2 of section Bank selection by
-RB number), which is the first symbol of a new RB, and when the first
-symbol after a core reset or BIST hold starts, at the edge that issues
-the symbol's first window. A mask therefore never changes inside an RB. A retired block and a dropped symbol load nothing.
-
-The switch copies the pending register as it stands before the switch's
-clock edge. When the core takes a write at the same edge, the RB that
-starts keeps the old mask and the new value waits for the next switch. An
-RB always runs on one whole mask, the old one or the new one.
-
-Each window command carries the mask bit of its user (``win_mask``),
-read from the mask in use in the cycle of ``win_valid``. Since the mask in
-use changes only at the edge that issues an RB's first window, that bit is
-the one of the window's own RB. A first design registered the bit from the
-issue logic, whose copy in the ECO missed setup by 175.8 ps at SS
-(``runs/eco_1_1.rst``). The scaler keeps the bit in its window queue beside bank, group, user and
-batch, registers it with the norm read address, and gives a masked (u,k)
-mantissa 0 when the norm word is taken into the norm and mantissa
-registers. The shift field is kept. The bit travels with the window, as
-the bank bit does, because the last windows of an RB are scaled after the
-bank pair has switched. A bit read at the norm fetch would take the next
-RB's mask. The forcing sits at the norm registers, off the loop path
-through the reduction and the multiplier.
-
-Why the delta is exactly zero
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-With m = 0 the product c*m is zero in I and Q. The rounding adds
-2^(15+e), half an LSB of the result, and the shift by 16 + e drops it
-again, so ``rnd(0, 16 + e) = 0`` for every shift e from 0 to 31, and
-``sat16`` leaves 0 alone. The delta is exactly zero whatever the norm
-word's shift holds. The update then gives ``p = h*0 = 0`` and
-``rnd(0, 9) = 0``, and ``sat16(r - 0)`` is r, since r is already in range.
-The masked user's estimates are written as 0, and the residual word is
-written back unchanged, or leaves unchanged on ``rsd_out`` when the masked
-user is user 7.
-
-The reference model has no mask. A masked user's results are the model's
-with that user's mantissas set to zero in the RB's norm words, which is
-how a checker predicts them.
-
-What does not change
-~~~~~~~~~~~~~~~~~~~~
-
-A masked user keeps its windows, so the schedule is that of release 1.0.
-A sweep still takes 768 cycles a symbol, every window still issues, and
-the residual memory is read and written as before. ``rsd_out`` carries 96
-beats and ``est_out`` 48 words per symbol, with zero estimates in the
-halves of masked users. No port, memory layout, latency or start condition
-changes, and the slice is not touched.
-
-Crossings and resets
-~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 adds two synchronizers and one path that ends on a register of
-the other domain without one:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Direction
-     - Carries
-   * - ``u_mask.u_req_sync``
-     - ``ctl_clk`` to ``clk``
-     - user mask request
-   * - ``u_reg_port.u_mask_ack_sync``
-     - ``clk`` to ``ctl_clk``
-     - user mask acknowledge
-   * - ``u_reg_port.user_mask`` to ``u_mask.pending``
-     - ``ctl_clk`` to ``clk``
-     - the held mask, a qualified crossing, loaded only while the
-       synchronized request is high
-
-The held mask needs the same bound as the level synchronizers (943 ps, no
-hold check), so that its bits settle within one core cycle of each other.
-The SDC of release 1.0 names its synchronizers by instance and does not
-cover these three paths, and the ECO's constraints must add them.
-
-The pending register belongs to the control reset. It is set to 0xFF
-while ``clk`` sees ``ctl_rst_n`` low (``ctl_in_reset``, through
-``u_bist_ctrl.u_pin_sync``), and a core reset alone keeps it, so
-``USER_MASK`` always reads back the value that the next RB will use. A
-core reset or a BIST hold resets the sequencer, and the first symbol after
-it loads the mask in use. A control reset alone leaves the mask in use, so
-the RB in progress finishes on its mask and the next switch loads 0xFF,
-unless a write came since. The core's acknowledge is held low by the core
-reset but not by the BIST hold. A write during a core reset is therefore
-taken and acknowledged after the reset ends, and a write during a BIST hold
-is taken and acknowledged as usual. A write during a control reset is not
-accepted. After power-up the pending register is known only after a
-control reset, as the register port is.
-
-The minimum reset lengths of release 1.0 still hold. A control reset drops
-``mask_req`` by the third ``ctl_clk`` edge after ``ctl_rst_n`` falls, and
-``clk`` sees the request low about two core cycles later. That is inside
-the shortest control reset (four ``ctl_clk`` cycles, 40 ns), during which
-the pending register is held at 0xFF. No request from before the
-reset is taken after it, and ``mask_ack`` is low before the port leaves
-its reset. The mask handshake in ``clk`` takes the three cycles of the
-error clear, which the eight cycles of a core reset already cover.
-
-Layout of the ECO
-~~~~~~~~~~~~~~~~~
-
-The release run left 13.2 ps of whole-chip skew (86.8 ps at SS against
-100) and 5.2 ps of flat hold at FF (``runs/release_1_0.rst``). The ECO is
-laid out so that it spends neither:
-
-* Every new cell is placed in the top's free sites. No cell of release 1.0
-  is moved or removed, except fill and decap cells that make room, which
-  are listed. Ports, pins, outline and slices do not change.
-* New flops are scan flops, stitched into chains of their own clock
-  domain: the ``clk`` flops into the top's chains 64 to 70 and the
-  ``ctl_clk`` flops into chain 71.
-* New flops are clocked from new leaf buffers tapped from the nearest
-  branch net of their domain's tree and padded into the top's 20 ps
-  window. No existing leaf takes more load and no tree buffer changes.
-* Only the nets of the new and changed cells are routed again.
-
-Cell insertion on a routed top has stopped in detailed routing before.
-The hold repair of the second routed two-lane top stopped three times with
-``DRT-1231`` on ``u_scaler.top_i[7]_reg/SE`` (``runs/top_route.rst``), in
-the neighbourhood where the mask enters the scaler's norm registers. The
-ECO therefore starts with a trial insertion of the planned cell count at
-the scaler and the register port on the release 1.0 database
-(``runs/eco_trial.rst``). The layout steps are fixed only once the cause
-is found and handled.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-``signoff/cdd_top_eco.toml`` signs off the ECO'd top with the locked
-limits of the top, a ``[frozen]`` table against the routed release 1.0 top
-and the ECO's own targets. Its equivalence reference is the patched RTL's
-synthesis. The slice is signed off as in release 1.0. ``make
-clock-insertion``, ``make flat-timing`` and the other checks of the
-project's own run on the ECO'd top.
-
-The ECO's physical steps follow the trial insertion (``runs/eco_trial.rst``).
-The first whole run (``runs/eco_1_1.rst``, commit ``aec9bef``) gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Goal
-     - ECO'd top, first run
-   * - new cells, of which flops
-     - at most 560
-     - 488, of which 39 flops; 7 leaf and 14 pad buffers
-   * - cells of release 1.0 moved or removed, fill and decap aside
-     - 0
-     - 0 and 0
-   * - nets routed again
-     - at most 1,400
-     - 1,347
-   * - detailed routing violations
-     - 0
-     - 0
-   * - setup at SS, hold at FF (sign-off)
-     - at least 0 ps
-     - -175.8 ps, +6.4 ps
-
-The setup miss and 63 slew failures on new cells stop release 1.1. The
-window's mask bit is now read in the cycle of ``win_valid`` (see the
-scaler above), which removes the worst path; the loads that the patch puts
-on nets of release 1.0 still need repair in the ECO's physical steps.
+The revision stays in the tree, outside the build and CI: the RTL and bench
+changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, the ECO's
+scripts are in ``flow/cdd_top_eco/`` and its sign-off configuration is
+``signoff/cdd_top_eco.toml``. They apply to the RTL and run with the
+``Makefile`` of commit ``b58eb70``, whose documents describe the revision
+in full. Its one whole run (``runs/eco_1_1.rst``, commit ``aec9bef``) is
+not signed off.
