@@ -71,7 +71,7 @@ module cdd_sequencer
   assign empty_all = &obuf_empty_q;
 
   // SYMBOL QUEUE
-  // Entry 0 is the head. The input port holds the first beat of a third
+  // Entry 0 is the head. The input port takes at most two beats of a third
   // symbol while two complete symbols wait, counting the one being pushed.
   logic [1:0]      queue_valid;
   logic [1:0][7:0] queue_rb;
