@@ -56,7 +56,9 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/connect.tcl
 export SCAN_CHAINS = 64-70:clk 71:ctl_clk
-export SCAN_EXCLUDE = *sync*.meta* u_tap.*
+# The TAP stays off the chains, with its update register (bist_ctrl) and TDO,
+# which take the falling edge of TCK and drive only the TAP and synchronizers.
+export SCAN_EXCLUDE = *sync*.meta* u_tap.* bist_ctrl* tdo_reg
 export SCAN_OUT_GATE = scan_en
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 # Repair aims inside Liberty's slew and capacitance limits: the first routed
