@@ -8,9 +8,11 @@ the chip integrator what the block expects at its boundary and what comes
 with it. The ports and registers themselves are specified in the interface
 note, and the behaviour behind them in the specification.
 
-The figures come from the release 1.0 run of both levels
-(``runs/release_1_0.rst``). Each table below names the check that gives
-its figures.
+The block is release 1.0.1, which changes only the top's RTL of release 1.0
+(specification, section RTL freeze), so its top is laid out again. No run
+of release 1.0.1 is recorded in ``runs/`` yet, and the figures below come
+from the release 1.0 run of both levels (``runs/release_1_0.rst``). Each
+table names the check that gives its figures.
 
 Die and pins
 ------------
@@ -84,6 +86,11 @@ Clocks
      - ``ctl_clk``
      - 10 ns, asynchronous to ``clk``
      - register port, TAP (``ctl_clk`` is TCK)
+
+In func ``clk`` may run at any period from 943 ps to 10 ns. ``ctl_clk``
+may stop at 0 between register accesses and in any TAP state, as IEEE
+1149.1 allows for TCK. The control domain keeps its state and the core
+runs on.
 
 Both clock pins are driven by ``BUFx4_ASAP7_75t_R`` in the constraints.
 Every path between the two clocks ends on a synchronizer and is bounded to
@@ -202,42 +209,53 @@ Resets).
    * - Reset
      - Minimum low time, clock running
      - Clears
-   * - ``rst_n``
+   * - ``rst_n`` alone
      - 8 ``clk`` cycles
-     - the core: sequencer, stream ports, flags, pipelines, sticky errors,
-       BIST engines and the BIST hold
-   * - ``ctl_rst_n``
+     - the core: sequencer, stream ports, pipelines, sticky errors, BIST
+       engines and the BIST hold; the channel blocks in the bank pairs are
+       kept
+   * - ``ctl_rst_n`` alone
      - 4 ``ctl_clk`` cycles
      - the TAP, the BIST control register and the register port
+   * - both, a common reset
+     - each its own, and both low together for 8 ``clk`` cycles
+     - both of the above, and the bank pairs' loaded flags, so no channel
+       block from before it is used
 
 We expect the chip to bring the block up as follows:
 
 #. Start ``clk`` and ``ctl_clk`` with both resets low.
 #. Hold both resets for at least their minimum lengths, then release them
-   in either order. From power-up the core stays in reset until ``rst_n``
-   has been low for its minimum length and released.
+   in either order. This is a common reset, which the bring-up needs to
+   clear the bank flags. From power-up the core stays in reset until
+   ``rst_n`` has been low for its minimum length and released.
 #. Load a channel block (2,096 words on ``chn_in``) before the first
-   symbol of that RB. The first load after a core reset goes to bank
+   symbol of that RB. The first load after a common reset goes to bank
    pair 0.
 #. Send symbols. After a core reset each stream input drops beats until
    the next one with ``first``, so the block joins the daisy chain at the
    next symbol or load.
 
 A core reset of one chip alone costs at most the symbol and the channel
-load in flight. A successor that received part of that symbol drops it and
+load in flight. The channel blocks that were complete in its banks are
+kept, and the later symbols of their RBs run on them, so no producer sends
+a load again. A successor that received part of that symbol drops it and
 sets its ``RSD_ALIGN`` error (specification, section Stream alignment and
-errors). A control reset alone leaves the core running, unless BIST was
-selected, in which case the core stays held until a core reset.
+errors). A reset of every chip in the chain is a common reset (both
+resets), after which no block from before it serves a symbol, so every chip
+needs a new load. A control reset alone leaves the core running, unless
+BIST was selected, in which case the core stays held until a core reset.
 
 TAP and memory BIST
 -------------------
 
-The TAP follows the IEEE 1149.1 state machine on ``ctl_clk``: ``tms`` and
-``tdi`` are sampled on the rising edge and ``tdo`` changes on the falling
-edge. It has no TRST pin. It is reset by ``ctl_rst_n`` or by five cycles
-with ``tms`` high. The instruction register is 4 bits wide. There is no
-boundary register, so the TAP is not a complete IEEE 1149.1
-implementation and offers no SAMPLE/PRELOAD or EXTEST.
+The TAP follows the IEEE 1149.1 state machine on ``ctl_clk``. ``tms`` and
+``tdi`` are sampled on the rising edge, and ``tdo``, the instruction (in
+Update-IR) and ``BIST_CTRL`` (in Update-DR) change on the falling edge. It
+has no TRST pin. It is reset by ``ctl_rst_n`` or by five cycles with
+``tms`` high. The instruction register is 4 bits wide. There is no boundary
+register, so the TAP is not a complete IEEE 1149.1 implementation and
+offers no SAMPLE/PRELOAD or EXTEST.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +265,7 @@ implementation and offers no SAMPLE/PRELOAD or EXTEST.
      - Data register
    * - 0b0001
      - ``IDCODE``
-     - 32 bits, 0x1CDD0001 (release 1.1: 0x2CDD0001), selected after reset
+     - 32 bits, 0x1CDD0001, selected after reset
    * - 0b1000
      - ``BIST_CTRL``
      - 2 bits, [0] select, [1] start
@@ -262,14 +280,16 @@ Memory BIST runs March C- at speed on all 26 macros in parallel, with
 ``clk`` at its functional period. The procedure is:
 
 #. Write ``BIST_CTRL`` = 01 (select). From then on the core is held in
-   reset and the four stream ports go idle.
+   reset and the four stream ports go idle (interface note, section Timing
+   of the holds).
 #. Write ``BIST_CTRL`` = 11 (start).
-#. Read ``BIST_STATUS`` until done is set, then read pass and the fail
-   bits. A run takes about 2,600 ``clk`` cycles: 2,562 for the slice
-   engine, which has the largest macros, and 16 more before done.
+#. Read ``BIST_STATUS`` until done is set. Pass and the fail bits of the
+   read that shows done are final. A run takes about 2,600 ``clk``
+   cycles: 2,562 for the slice engine, which has the largest macros, and
+   16 more before done.
 #. Write ``BIST_CTRL`` = 00, pulse ``rst_n``, and load the channels again.
    The memory contents are lost, and the core stays held until that core
-   reset.
+   reset. The first load after it goes to bank pair 0.
 
 The register port shows the same status in ``STATUS`` and ``BIST_FAIL``,
 so the chip may poll either. The fail bits map to the macros as in the
@@ -449,26 +469,14 @@ figure that depends on them is an estimate:
   slice's Liberty model. The flat timing check, on both netlists with their
   parasitics, is the reference for paths between the levels.
 
-Release 1.1
------------
+Release 1.1, deferred
+---------------------
 
-Release 1.1 is not signed off yet (``runs/eco_1_1.rst``). It changes the
-block at its registers only: pins, outline, abstract and budgets stay as
-in release 1.0.
-
-- ``USER_MASK`` at byte address 0x14: bits [7:0], one bit a user, reset
-  0xFF by the control reset, read-write. A user whose bit is 0 gets a zero
-  delta at every subcarrier, so its estimates keep their start value and
-  the residual passes it unchanged, while the sweep and the streams keep
-  their timing. A write takes effect at the next resource block's first
-  symbol on the other bank pair, and is acknowledged once the core has
-  taken it (interface note, section User mask).
-- ``ID`` and the TAP's ``IDCODE`` read 0x2CDD0001, the revision in bits
-  [31:28], bit 0 still 1.
-- Scan: the new flops join chains of their own clock, so that on the first
-  ECO'd top chain 64 holds 559 flops, chain 65 559, chain 68 555 and chain
-  71 169; the other chains keep their lengths, and the longest chain is
-  still a slice's 692.
+Release 1.1, which would add the register ``USER_MASK`` at 0x14 and read
+0x2CDD0001 in ID and IDCODE, is deferred, and the block has neither. Its
+patches and ECO scripts stay in the tree outside the build and run at
+commit ``b58eb70`` (specification, section Release 1.1: user mask,
+deferred).
 
 Open items
 ----------

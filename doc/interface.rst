@@ -194,10 +194,11 @@ Register port
 The port is a four-phase handshake on ``ctl_clk``. The requester raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The
 port performs the access and raises ``reg_ack`` (read data valid while it
-is high). The requester then lowers ``reg_req``, and the port lowers
-``reg_ack`` in the next cycle. A new request may start once ``reg_ack`` is
-low. ``reg_rdata`` changes only at the edge at which ``reg_ack`` rises, and
-a control reset clears it. An access to an unmapped address acknowledges,
+is high). The requester then lowers ``reg_req``. The port registers
+``reg_req`` first, so it lowers ``reg_ack`` at the second ``ctl_clk`` edge
+after ``reg_req`` falls. A new request may start once ``reg_ack`` is low.
+``reg_rdata`` changes only at the edge at which ``reg_ack`` rises, and a
+control reset clears it. An access to an unmapped address acknowledges,
 reads zero and writes nothing. While ``ctl_rst_n`` holds the control domain
 in reset, ``reg_ack`` stays low, and a request pending at the release is
 served after it.
@@ -212,13 +213,15 @@ served after it.
    * - 0x00
      - ``ID``
      - RO
-     - 0x2CDD0001 (0x1CDD0001 in release 1.0)
+     - 0x1CDD0001
    * - 0x04
      - ``STATUS``
      - RO
-     - [0] core in reset or held, [1] sweep running, [3:2] bank pair 0
-       and 1 loaded, [4] live bank pair, [5] BIST select, [6] BIST done,
-       [7] BIST pass
+     - [0] core in reset or held, [1] sweep running, from a symbol's
+       start until its last window has run, [3:2] bank pair 0 and 1
+       loaded, [4] live bank pair, [5] BIST select, [6] BIST done, [7]
+       BIST pass; [4:2] is kept by a core reset alone and reads 0b100 in
+       a BIST hold and after a common reset
    * - 0x08
      - ``ERROR``
      - RW1C
@@ -233,115 +236,25 @@ served after it.
      - ``SCRATCH``
      - RW
      - 32 bits, no function, reset to 0
-   * - 0x14
-     - ``USER_MASK``
-     - RW
-     - [7:0] one bit per user, bit u set when user u takes part in
-       sweeps; [31:8] read 0 and ignore writes; reset to 0xFF by the
-       control reset (release 1.1, unmapped in release 1.0)
 
-Writes to read-only registers are ignored, and ``reg_rdata`` is not
-defined while a write is acknowledged. In STATUS, bit 2 is bank pair 0 and
-bit 3 pair 1; after a case of two RBs it reads 0x18 (pair 1 live, pair 0
-retired), after a case of one RB 0x04.
+Bits not listed read 0 and ignore writes. Writes to read-only registers
+are ignored, and ``reg_rdata`` is not defined while a write is
+acknowledged. In STATUS, bit 2 is bank pair 0 and bit 3 pair 1; after a
+case of two RBs it reads 0x18 (pair 1 live, pair 0 retired), after a case
+of one RB 0x04.
 
-STATUS and BIST_FAIL are read through level synchronizers and may lag the
-core by up to three ``ctl_clk`` cycles. A write to ERROR is carried to
-``clk`` by a four-phase request; its ack is not given until the clear has
-taken effect in ``clk``, so a read after the ack sees the cleared bits
+STATUS, ERROR and BIST_FAIL are read through level synchronizers and may
+lag the core by up to three ``ctl_clk`` cycles. A write to ERROR is carried
+to ``clk`` by a four-phase request; its ack is not given until the clear
+has taken effect in ``clk``, so a read after the ack sees the cleared bits
 unless the core set them again. A core setting a bit in the same ``clk``
 cycle as the clear leaves the bit set. The TAP and the register port share
 no writable state, so their order is free; both read the same BIST status.
 
 ID and the TAP's IDCODE read the same constant, so their order is free as
-well. In release 1.1 the version field [31:28] reads 2. Bit 0 is 1 and
-bits [27:1] are those of release 1.0.
-
-User mask
-~~~~~~~~~
-
-A user whose ``USER_MASK`` bit is 0 gets a delta of zero at every
-subcarrier, so its estimates are 0 and the residual passes it unchanged.
-Its windows still run, and the stream ports carry the same beats and words
-as with every bit set (specification, section Release 1.1: user mask).
-
-A write to ``USER_MASK`` takes ``reg_wdata[7:0]``. The port holds the value
-and carries it to ``clk`` by a four-phase request, and the core keeps it in
-its pending register. ``reg_ack`` rises only after the pending register
-holds the value. With ``clk`` at its functional period that is five
-``ctl_clk`` cycles later than the acknowledge of a read. A read returns the
-last value written, which the core then holds as its pending value.
-
-The pending value becomes the mask in use at the next bank switch. A
-switch is the start of the first symbol of an RB on the other bank pair,
-or the start of the first symbol after a core reset or BIST hold. The
-switch's first window already uses the new mask, and the mask in use stays
-for the whole RB. A retired block or a dropped symbol is no switch.
-
-The core takes a write at the ``clk`` edge at which its acknowledge
-``mask_ack`` rises. A switch loads the mask in use at the edge that ends
-its start cycle, at which the symbol start ``sym_start`` rises, and it
-loads the pending register as it stood before that edge. Seen at the
-ports, a write that meets a switch takes effect whole at that switch or at
-the next one.
-
-Where a mask write meets another request or a reset, the outcome is:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
-
-   * - Case
-     - Outcome
-   * - write while an RB runs, no switch near
-     - the RB in progress keeps its mask, and the next switch loads the new
-       one
-   * - write meets a bank switch, ``mask_ack`` rises at an earlier edge
-       than the switch's
-     - the RB that starts at this switch uses the new mask from its first
-       window
-   * - write meets a bank switch, ``mask_ack`` rises at the switch's edge
-     - the RB that starts keeps the old mask, and the new one waits for the
-       next switch
-   * - two writes before one switch
-     - served in order, each acknowledged after the core has taken it; the
-       switch loads the later value
-   * - read after a write's acknowledge
-     - the written bits [7:0], with [31:8] zero
-   * - ``ctl_rst_n`` alone, no write in progress
-     - ``USER_MASK`` reads 0xFF and the pending register holds 0xFF; the RB
-       in progress keeps its mask and the next switch loads 0xFF
-   * - ``ctl_rst_n`` falls during a write
-     - the write is lost, even if its acknowledge rose before ``reg_ack``
-       went low; ``USER_MASK`` reads 0xFF and the next switch loads 0xFF
-   * - write requested while ``ctl_rst_n`` holds the port
-     - not accepted, ``reg_ack`` stays low; a request still high at the
-       release is served after it and taken whole
-   * - ``rst_n`` alone
-     - ``USER_MASK`` and the pending register keep their value, and the
-       first symbol after the reset uses it; a read during the reset is
-       served and returns that value
-   * - write requested during ``rst_n``
-     - the core takes the value in the first ``clk`` cycle after the core
-       reset ends, and the write is acknowledged after that
-   * - ``rst_n`` during a write
-     - the value is taken whole, before the reset or in the first ``clk``
-       cycle after it, and the write is acknowledged once it is taken
-   * - write during a BIST hold
-     - taken and acknowledged as usual; the first symbol after the core
-       reset that ends the hold uses it
-   * - both resets at their minimum length, in either order or together
-     - ``USER_MASK`` reads 0xFF and the pending register holds 0xFF; the
-       first symbol after both uses 0xFF unless the core takes a write
-       before it starts; a request held over both is served after the
-       control reset and acknowledged after the core reset ends
-   * - access in the first ``ctl_clk`` cycle after ``ctl_rst_n``
-     - a read returns 0xFF; a write is accepted and acknowledged as any
-       other, since the core's acknowledge is low by then
-   * - access in the first cycle after the core reset ends
-     - a write whose request waits at the core is taken in the first
-       ``clk`` cycle in which the core reset is low; a read returns the kept
-       value
+well. Address 0x14 is unmapped. The deferred release 1.1 would map
+``USER_MASK`` there and change ID and IDCODE (specification, section
+Release 1.1: user mask, deferred).
 
 TAP
 ---
@@ -353,6 +266,11 @@ complete IEEE 1149.1 implementation (no SAMPLE/PRELOAD or EXTEST). An
 instruction not listed selects BYPASS. ``tdo`` is driven low outside
 Shift-DR and Shift-IR.
 
+As IEEE 1149.1 requires, the instruction takes effect at the falling edge
+of ``ctl_clk`` in Update-IR and BIST_CTRL at the falling edge in Update-DR.
+``ctl_clk`` may rest at 0 in any state, and the TAP keeps its state and
+registers.
+
 .. list-table::
    :header-rows: 1
 
@@ -361,12 +279,11 @@ Shift-DR and Shift-IR.
      - Data register
    * - 0b0001
      - ``IDCODE``
-     - 32 bits, 0x2CDD0001 (0x1CDD0001 in release 1.0), selected after
-       reset
+     - 32 bits, 0x1CDD0001, selected after reset
    * - 0b1000
      - ``BIST_CTRL``
      - 2 bits: [0] select, [1] start; captures the current value, updates
-       on Update-DR
+       in Update-DR
    * - 0b1001
      - ``BIST_STATUS``
      - 28 bits: [0] done, [1] pass, [27:2] fail per macro as BIST_FAIL;
@@ -375,16 +292,32 @@ Shift-DR and Shift-IR.
      - ``BYPASS``
      - 1 bit
 
-Timing of the holds, as the testbench checks them: the stream readies
-are low from the fourth ``clk`` edge after ``rst_n`` falls and the valids
-from the sixth, and all four ports stay idle through the second edge after
-``rst_n`` rises; ``reg_ack`` is low from the fourth ``ctl_clk`` edge of
-``ctl_rst_n``; the stream ports are idle within 12 ``clk`` edges of
-Update-DR of BIST select; a dropped symbol or load shows in ERROR within 40
-``clk`` cycles.
+Pass and the fail bits settle at least one ``clk`` cycle before done rises
+and change only at least one ``clk`` cycle after done falls. They are
+therefore valid in any read in which done is 1, a BIST_STATUS capture or a
+STATUS read. A BIST_FAIL read gives the final fail bits as long as done
+stays set.
 
 A BIST run through the TAP: write BIST_CTRL = 01 (select), then 11 (start),
 poll BIST_STATUS until done, then write 00 and reset the core.
+
+Timing of the holds
+-------------------
+
+Edge 1 is the first rising edge of the clock after a pin changes, or after
+the edge at which a transfer takes place. A port that is low from edge n is
+sampled low at edge n and at every edge after it. The testbench checks
+these edges:
+
+* The stream readies are low from the fourth ``clk`` edge after ``rst_n``
+  falls and the valids from the sixth, and all four stream ports stay idle
+  through the second edge after ``rst_n`` rises.
+* ``reg_ack`` is low from the fourth ``ctl_clk`` edge after ``ctl_rst_n``
+  falls.
+* The stream ports are idle within 12 ``clk`` edges of the falling edge of
+  ``ctl_clk`` in Update-DR of BIST select.
+* A dropped symbol or load shows in ERROR within 40 ``clk`` cycles of the
+  transfer of the beat or word that causes the drop.
 
 Slice ports
 -----------

@@ -20,9 +20,9 @@ holding eight antennas, and the top ``cdd_top``.
 The reference model in ``model/cdd_model.py`` is bit-exact with the RTL and
 is the arbiter of every rule below.
 
-Release 1.1 adds a user mask to the top as a functional ECO (section
-Release 1.1: user mask). Where it changes a rule of release 1.0, the rule
-below says so.
+This is release 1.0.1: release 1.0 with three changes of the top's RTL
+(section RTL freeze). Release 1.1, a user mask planned as a functional ECO,
+is deferred (section Release 1.1: user mask, deferred).
 
 Number formats
 --------------
@@ -40,7 +40,8 @@ result.
    * - channel h
      - 10-bit signed I and Q
      - three entries per 64-bit word, entry j in bits [20j+19:20j], I in
-       the low 10 bits of the entry, Q in the high 10; bits [63:60] zero
+       the low 10 bits of the entry, Q in the high 10; bits [63:60]
+       reserved, ignored
    * - residual r
      - 16-bit signed I and Q
      - one per 32-bit lane on the ports (I in [15:0], Q in [31:16]); two
@@ -54,7 +55,7 @@ result.
    * - inverse norm
      - 16-bit unsigned mantissa m, 5-bit shift e
      - two per 64-bit word, 32 bits each: m in [15:0], e in [20:16],
-       [31:21] zero; the even norm in [31:0]
+       [31:21] reserved, ignored; the even norm in [31:0]
    * - delta and estimate
      - 16-bit signed I and Q
      - I in [15:0], Q in [31:16]; two estimates per 64-bit word
@@ -70,10 +71,9 @@ clamping to [-32768, 32767]:
 * Update per antenna: ``pI = hI*dI - hQ*dQ``, ``pQ = hI*dQ + hQ*dI`` (27
   bits), then ``r = sat16(r - rnd(p, 9))``.
 
-The delta therefore carries 9 fractional bits relative to r/h. The reserved
-bits (channel [63:60], norm [31:21]) are ignored. The norm producer rounds
-half up, gives m = 65535 and e = 0 for a column energy of 512 or less, and
-chooses m and e so that ``m * 2^-(16+e)`` approximates
+The delta therefore carries 9 fractional bits relative to r/h. The norm
+producer rounds half up, gives m = 65535 and e = 0 for a column energy of
+512 or less, and chooses m and e so that ``m * 2^-(16+e)`` approximates
 ``2^9 / sum|h|^2`` over the 64 antennas; the chip treats m and e as opaque.
 
 Sweep, windows and the loop budget
@@ -157,7 +157,7 @@ The windows of a group issue back to back; the sequencer never stalls
 inside a group except ahead of the last-user window (below). Each (u,k)
 carries its batch, channel bank and norm bank bits down the pipeline, so
 the scaler of an RB's last windows still uses that RB's norms after the
-banks have swapped. In release 1.1 it carries its user's mask bit as well.
+banks have swapped.
 
 Channel banks
 -------------
@@ -176,10 +176,11 @@ u)*6 + kk`` sits in word ``n / 2``, half ``n % 2``. A channel bank and the
 norm bank of the same number form one bank pair and swap together.
 
 Each bank pair has a loaded flag and an RB number. One bank pair is live
-(used by sweeps) and the other idle. A channel load always writes the idle
-pair. The loaded flag is set when word 2,095 arrives with ``chn_in_last``,
-and the RB number is taken from ``chn_in_rb`` on word 0. ``chn_in_ready``
-is low while the idle pair is loaded and not yet used.
+(used by sweeps) and the other idle, and the live pointer names the live
+one. A channel load always writes the idle pair. The loaded flag is set
+when word 2,095 arrives with ``chn_in_last``, and the RB number is taken
+from ``chn_in_rb`` on word 0. ``chn_in_ready`` is low while the idle pair
+is loaded and not yet used.
 
 Bank selection by RB number
 ---------------------------
@@ -198,7 +199,8 @@ complete symbol with RB number t is at the head of the queue:
    load can follow), and the symbol runs.
 3. Otherwise, if the idle pair is loaded with a block older than t, that
    block lost all its symbols. It is retired, sticky error ``CHN_UNUSED``
-   is set, and the sequencer waits for the next load.
+   is set, and the rules apply again, so the sequencer waits for the next
+   load unless rule 4 drops the symbol.
 4. Otherwise, if the idle pair is loaded with a block newer than t, or the
    live pair holds a block newer than t, the symbol lost its channel load.
    The symbol is dropped whole (nothing leaves on ``rsd_out`` or
@@ -212,8 +214,20 @@ not accepted, so an error in a load queued behind it is seen only after
 that block is used or retired.
 
 In normal operation an RB has 14 symbols and rule 2 swaps the banks before
-its first symbol. After a reset no pair is live, and the first load goes to
-bank pair 0.
+its first symbol.
+
+A core reset alone keeps both pairs' loaded flags, their RB numbers and the
+live pointer, since the channel banks and the norm memory keep their
+contents. The symbols of a block that was complete before the reset
+therefore run on it after the reset. A load in flight at the reset is lost.
+Its pair stays not loaded, and the rest of the load is discarded under
+``CHN_ALIGN``, since it comes without ``first``. The flags are cleared and
+the live pointer returns to pair 1, so that the first load goes to pair 0,
+by:
+
+* the BIST hold, which loses the memory contents;
+* a common reset (section Resets);
+* the hold of the core from power-up until the first core reset.
 
 Residual memory, regions and buffers
 ------------------------------------
@@ -254,9 +268,11 @@ Further rules of the buffers:
 * The output buffer presents one beat; a pop removes it when the pop
   reaches the slice's input register, and the next beat appears one cycle
   later. The upper half of a word always follows its lower half. The top
-  pops only when no earlier pop is in flight, so ``rsd_out`` carries at
-  most two beats in five cycles, 240 cycles a symbol, within the 768 of a
-  sweep.
+  pops only when no earlier pop is in flight, so the pops bring at most two
+  beats in five cycles, 240 cycles a symbol, within the 768 of a sweep.
+  The ``rsd_out`` port holds up to three beats (two queue entries and the
+  port register), and after a stall of ``rsd_out_ready`` the three can
+  leave in consecutive cycles.
 * ``obuf_empty`` falls when a last-user command is registered and rises
   after the last upper half is popped, so it also covers words still in
   the update pipeline.
@@ -324,15 +340,24 @@ dropped symbol. If an odd number of its beats was broadcast, one zero beat
 is added so the slices' pairing of beats into words stays aligned. Only the
 regions it reached are cleared (group 1 only if a beat from 48 on was
 broadcast), and the clear goes out after eight cycles without a broadcast
-with every staging buffer empty. ``rsd_in_ready`` falls in the cycle after
-the drop.
+with every staging buffer empty. A symbol of one beat, with ``first`` and
+``last`` together, sets ``RSD_ALIGN`` but is discarded without broadcast,
+so nothing needs clearing and ``rsd_in_ready`` stays high.
+
+Both inputs register their ready and have a skid, so one more beat or word
+can be taken after the one that ends a load or causes a drop. Counted as in
+the interface note (section Timing of the holds), ``rsd_in_ready`` is low
+from the second ``clk`` edge after the beat that causes a drop is taken.
+``chn_in_ready`` is low by the third edge after word 2,095 is taken. It
+needs the third edge when word 2,095 waits for a norm-memory read of the
+sweep, and one word of the next load is taken meanwhile.
 
 While two complete symbols wait to start or to be dropped, the input port
-holds the first beat of a third, so a drop under rule 4 cannot deadlock. A
-symbol dropped under rule 4 is cleared once its group 1 region is full and
-``WINDOW`` + 16 cycles after the last window was issued; after any retire
-or drop the sequencer waits eight cycles before its next decision.
-``chn_in_ready`` falls in the cycle after word 2,095.
+takes at most two beats of a third, so a drop under rule 4 cannot
+deadlock. A symbol dropped under rule 4 is cleared once its group 1 region
+is full and ``WINDOW`` + 16 cycles after the last window was issued; after
+any retire or drop the sequencer waits eight cycles before its next
+decision.
 
 Estimates
 ---------
@@ -359,19 +384,31 @@ synchronous reset. Each slice retimes the core reset once more.
 
    * - Reset
      - Minimum low time
-     - What it does alone
-   * - ``rst_n``
+     - What it does
+   * - ``rst_n`` alone
      - 8 ``clk`` cycles
-     - clears the sequencer, stream ports, flags, buffers' valid bits,
-       pipelines, sticky errors, BIST engines and the BIST hold; memory
-       contents stay but are marked invalid; the control domain keeps
-       running, and a register read of status during the reset is served
-   * - ``ctl_rst_n``
+     - clears the sequencer, stream ports, region, buffer and estimate
+       batch flags, buffers' valid bits, pipelines, sticky errors, BIST
+       engines and the BIST hold; memory contents stay, and the bank pairs
+       keep their loaded flags, RB numbers and the live pointer; the
+       control domain keeps running, and a register read of status during
+       the reset is served
+   * - ``ctl_rst_n`` alone
      - 4 ``ctl_clk`` cycles
      - resets the TAP (Test-Logic-Reset, IDCODE selected), the BIST
        control register and the register port; the core keeps running;
        when BIST select was set, BIST ends, and the core stays held until
        a core reset
+   * - both, a common reset
+     - each its own, and both low together for 8 ``clk`` cycles
+     - what each does alone, and it clears both bank pairs' loaded flags
+       and returns the live pointer to pair 1
+
+A common reset is ``rst_n`` low while ``ctl_rst_n`` is also low, as
+``clk`` sees the control reset through its pin synchronizer
+(``u_bist_ctrl.u_pin_sync``). The bring-up in the integration notes
+(section Resets) is a common reset. A reset of every chip in the chain is a
+common reset too, so no block from before it serves a symbol.
 
 The minimum for ``rst_n`` covers two synchronizer stages, one slice
 retiming stage and the longest handshake the reset clears (the four-phase
@@ -381,46 +418,45 @@ of either side alone, in any cycle of a transfer, leaves no false event on
 the other side.
 
 No port accepts a transfer while the logic behind it is in reset: the four
-stream ports show ready and valid low, and ``reg_ack`` stays low. The
-stream readies are low three ``clk`` edges after ``rst_n`` falls. From
-power-up the functional core stays in reset until the first core reset. The
-error-clear handshake and the sticky bits are reset by a core reset only,
-not by the BIST hold. After a core reset no bank pair is live and the live
-pointer reads pair 1, so the first load goes to pair 0.
-
-In release 1.1 a control reset also returns the pending user mask in
-``clk`` to 0xFF, and a core reset alone keeps it. The minimum lengths above
-still hold (section Release 1.1: user mask).
+stream ports show ready and valid low, and ``reg_ack`` stays low, from the
+edges given in the interface note (section Timing of the holds). The
+functional core is also held from power-up until the first core reset when
+the flop that marks that reset (``u_bist_ctrl.reset_seen``, which has no
+reset) powers up low. Its power-up value is not defined, so the bring-up
+must be a common reset. The error-clear handshake and the sticky bits are
+reset by a core reset only, not by the BIST hold.
 
 Memory BIST
 -----------
 
 BIST select and start are bits of the TAP's BIST control register in the
-``ctl_clk`` domain, carried into ``clk`` by level synchronizers. Start
-acts on its synchronized rising edge. While select is set the 26 wrappers
-route the macros to the BIST engines. The slice BIST engine tests the
-three slice macros and the top engine the norm and estimate memories, all
-in parallel at speed, with March C- and backgrounds of all zeros and all
-ones: (w0) up (r0,w1) up (r1,w0) down (r0,w1) down (r1,w0) (r0).
+``ctl_clk`` domain, loaded at the falling edge of ``ctl_clk`` in Update-DR
+and carried into ``clk`` by level synchronizers. While select is set the 26
+wrappers route the macros to the BIST engines. The slice BIST engine tests
+the three slice macros and the top engine the norm and estimate memories,
+all in parallel at speed, with March C- and backgrounds of all zeros and
+all ones: (w0) up (r0,w1) up (r1,w0) down (r0,w1) down (r1,w0) (r0).
 
 From BIST entry (select seen in ``clk``) until a core reset after BIST
 exit, the core's functional logic is held in its synchronous reset, so all
-four stream ports show ready and valid low and every region, bank and
-buffer flag is clear. Memory contents are lost and a channel load must
-follow.
+four stream ports show ready and valid low, every region, bank and buffer
+flag is clear, and the live pointer is at pair 1. Memory contents are lost
+and a channel load must follow.
 
-A run starts on the synchronized rising edge of start with select set;
-after a core reset start must go low before a new run. The select and start
-synchronizers are not reset by a core reset, so a core reset during BIST
-keeps the hold. ``ctl_rst_n`` is also synchronized into ``clk``, and select
-reads 0 from its fall; Test-Logic-Reset clears the BIST control register.
-Each engine runs March C- once on all-zero and all-one data (2,562 cycles
-in the slice). BIST done is reported 16 ``clk`` cycles after every engine
-has finished.
+A run starts when start and select are both seen set in ``clk``, so an
+update from 00 to 11 starts one too. After a core reset start must go low
+before a new run. The select and start synchronizers are not reset by a
+core reset, so a core reset during BIST keeps the hold. ``ctl_rst_n`` is
+also synchronized into ``clk``, and select reads 0 from its fall;
+Test-Logic-Reset clears the BIST control register. Each engine runs March
+C- once on all-zero and all-one data (2,562 cycles in the slice). BIST done
+is reported 16 ``clk`` cycles after every engine has finished.
 
 BIST status (done, pass and one fail bit per macro) is sticky until the
 next start or a core reset, and is carried back to ``ctl_clk`` by level
-synchronizers, where the TAP and the register port read it.
+synchronizers, where the TAP and the register port read it. Pass and the
+fail bits change only while done is low, so done marks them valid
+(interface note, section TAP).
 
 Sticky errors
 -------------
@@ -482,6 +518,9 @@ Clocks and modes
    * - mbist
      - test_mode 0, scan_en 0, BIST select 1
      - clk 0.943 ns, ctl_clk 10 ns
+
+Sign-off times the modes at these periods. In func ``clk`` may also run at
+any period from 0.943 ns to 10 ns.
 
 Every flop except the TAP and the synchronizer first stages is on a scan
 chain. Chains hold one clock domain each and at most 1,200 flops. Each
@@ -738,8 +777,8 @@ judges the real paths across both levels.
 Clock-domain crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In release 1.0 every path between ``clk`` and ``ctl_clk`` ends on the first
-stage of a ``cdd_sync``:
+Every path between ``clk`` and ``ctl_clk`` ends on the first stage of a
+``cdd_sync``:
 
 .. list-table::
    :header-rows: 1
@@ -774,9 +813,10 @@ stage of a ``cdd_sync``:
 * There are no clock groups and no blanket false paths, and no multicycle
   or false path within one clock. Every exception carries its reason in a
   comment above it.
-
-Release 1.1 adds two synchronizers and the held user mask, a qualified
-crossing without a synchronizer (section Release 1.1: user mask).
+* The TAP's instruction and BIST control registers load on the falling
+  edge of ``ctl_clk``, as ``tdo`` does. Their paths to and from the
+  rising-edge registers of ``ctl_clk`` are half-cycle paths of 5 ns, which
+  every mode times without an exception.
 
 Physical design flow
 --------------------
@@ -965,9 +1005,25 @@ Changes after the freeze:
   in ``runs/``. The two-lane workload is still simulated by ``make
   lanes2`` (verification notes, section Two-lane workload).
 
-Release 1.1 leaves ``rtl/`` as it is. Its RTL change is the patch
-``eco/rtl.patch``, which ``make`` applies to a copy (section Release 1.1:
-user mask).
+* ``cdd_bist_ctrl.sv``, ``cdd_chn_in.sv``, ``cdd_sequencer.sv``,
+  ``cdd_top.sv``: a core reset alone keeps the bank pairs' loaded flags,
+  RB numbers and the live pointer, which the BIST hold, a common reset and
+  the hold from power-up clear (section Bank selection by RB number).
+  Reason: the integration notes (section Resets) promise that a core reset
+  of one chip costs at most the symbol and the load in flight, but the
+  core reset cleared the flags of complete blocks, and their symbols
+  waited under rule 5 for loads that the producer never sends again.
+* ``cdd_tap.sv``: the instruction register's output and ``BIST_CTRL`` load
+  at the falling edge of ``ctl_clk`` in Update-IR and Update-DR. Reason:
+  IEEE 1149.1 latches them on that edge, and with TCK resting at 0 after
+  it BIST select did not take effect.
+* ``cdd_bist_ctrl.sv``: BIST pass and the fail bits load only while done is
+  low. Reason: done and pass rose at one edge and crossed to ``ctl_clk`` as
+  separate bits, so a read could show done set with pass clear and no fail
+  bit.
+
+These three changes make release 1.0.1. They touch only the top, whose
+layout is built again from them. ID and IDCODE stay those of release 1.0.
 
 Continuous integration
 ----------------------
@@ -1026,278 +1082,32 @@ A miss that is known stands in ``signoff/pending`` under the key
 ``check_targets/ITEM`` with its figure. The check then reports it as open,
 and it fails on a row whose item passes.
 
-Release 1.1: user mask
-----------------------
+Release 1.1: user mask, deferred
+--------------------------------
 
-Release 1.1 lets a chip run a resource block with fewer than eight
-scheduled users. The top gains the register ``USER_MASK``, one bit per user
-of the chip (bit u for user u), reset to 0xFF. A user whose bit is 0 takes
-no part in a sweep. Its delta is exactly zero at every subcarrier of the
-RB, so its estimates are zero and the residual passes it unchanged. The
-user keeps its windows in the schedule. The address and the access rules
-of the register are in the interface note (section Register port).
+Release 1.1 was planned to let a chip run a resource block with fewer than
+eight scheduled users, as a functional ECO on the routed top of release
+1.0. It is deferred, and nothing of it is in the design above. It would
+add:
 
-The change is a functional ECO on the routed top of release 1.0. The slice,
-its views, the frozen RTL in ``rtl/`` and the scripts of release 1.0 stay
-as they are, so ``make`` still rebuilds release 1.0 exactly. The RTL change
-is the patch ``eco/rtl.patch``, which ``make eco-src`` applies to a copy of
-``rtl/`` and ``tb/`` in ``build/eco/src``. ``make eco-synth`` synthesizes
-that copy with the script and settings of release 1.0, and ``make
-eco-patch`` copies the logic of every new or changed register from its
-netlist into the routed top.
+* the register ``USER_MASK`` at 0x14, one bit per user, reset to 0xFF by
+  the control reset, where a user whose bit is 0 gets mantissa 0 and so a
+  delta of exactly zero, while the schedule and the streams stay as they
+  are;
+* ID and IDCODE 0x2CDD0001, the revision in the version field [31:28] and
+  bit 0 still 1.
 
-.. list-table::
-   :header-rows: 1
+The mask bit would be read from the mask in use when a window issues and
+travel with each (u,k) in the scaler's window queue, as the bank bit does.
+The ECO's layout would start with a trial insertion at the scaler and the
+register port (``runs/eco_trial.rst``), and its new flops would take new
+leaf buffers on the nearest branch of their clock tree, padded into the
+top's window.
 
-   * - File of the patched copy
-     - Change
-   * - ``cdd_mask_regs.sv`` (new)
-     - pending mask in ``clk``, taken from the control domain by a
-       four-phase request
-   * - ``cdd_reg_port.sv``
-     - ``USER_MASK``, its control copy, request and acknowledge
-   * - ``cdd_sequencer.sv``
-     - mask in use, one mask bit with every window command
-   * - ``cdd_scaler.sv``
-     - mask bit in the window queue, mantissa of a masked (u,k) taken as
-       zero
-   * - ``cdd_top.sv``
-     - connections of the above
-   * - ``cdd_pkg.sv``
-     - ``IDCODE`` 0x2CDD0001, version field [31:28] from 1 to 2
-
-After a reset ``USER_MASK`` is 0xFF and the chip computes exactly what
-release 1.0 computes. Only ID and IDCODE read differently.
-
-Mask path
-~~~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Register
-     - Clock
-     - Loaded
-   * - control copy
-     - ``u_reg_port.user_mask``
-     - ``ctl_clk``
-     - when the port accepts a write, a cycle before the request rises
-   * - request
-     - ``u_reg_port.mask_req``
-     - ``ctl_clk``
-     - raised once the synchronized acknowledge is low, dropped once it
-       is high
-   * - pending mask
-     - ``u_mask.pending``
-     - ``clk``
-     - synchronized request high, acknowledge low, no core reset, control
-       reset not seen
-   * - mask in use
-     - ``u_seq.mask_in_use``
-     - ``clk``
-     - a symbol starts on the other bank pair, or the first symbol after a
-       core reset or BIST hold starts
-   * - window bit
-     - none (``u_seq.win_mask`` is read from the mask in use)
-     - ``clk``
-     - in the cycle of ``win_valid``, the bit of the window's user
-   * - queue entry
-     - ``u_scaler.queue_mask``
-     - ``clk``
-     - with the window's bank, group, user and batch
-   * - fetch bit
-     - ``u_scaler.read_mask``
-     - ``clk``
-     - with the norm read address of the (u,k)
-   * - norm and mantissa
-     - ``u_scaler.norm``, ``u_scaler.mantissa_q_n``
-     - ``clk``
-     - the norm word is taken, mantissa 0 for a masked (u,k)
-
-A write holds its value in the control copy and raises ``mask_req`` in
-the next cycle. Only the request is synchronized into ``clk``. The core
-takes the control copy into the pending register when it sees the request
-and its acknowledge is low, and raises ``mask_ack`` at the same edge. The
-control copy stays stable from a cycle before the request rises until the
-port has seen the acknowledge, so the core never samples a changing value.
-The port then drops the request and acknowledges the write in the next
-cycle, so a write is acknowledged only after the core has taken it. The
-core drops ``mask_ack`` once it sees the request low, and the next write
-raises its request only after the synchronized acknowledge is low. This is
-the handshake of the error clear, with the data held instead of passed
-through the synchronizer.
-
-A read of ``USER_MASK`` returns the control copy. At every acknowledge it
-equals the pending register, because the core has taken the value by then
-and a control reset returns both to 0xFF.
-
-The sequencer copies the pending register into the mask in use when a
-symbol starts on the other bank pair (rule 2 of section Bank selection by
-RB number), which is the first symbol of a new RB, and when the first
-symbol after a core reset or BIST hold starts, at the edge that issues
-the symbol's first window. A mask therefore never changes inside an RB. A retired block and a dropped symbol load nothing.
-
-The switch copies the pending register as it stands before the switch's
-clock edge. When the core takes a write at the same edge, the RB that
-starts keeps the old mask and the new value waits for the next switch. An
-RB always runs on one whole mask, the old one or the new one.
-
-Each window command carries the mask bit of its user (``win_mask``),
-read from the mask in use in the cycle of ``win_valid``. Since the mask in
-use changes only at the edge that issues an RB's first window, that bit is
-the one of the window's own RB. A first design registered the bit from the
-issue logic, whose copy in the ECO missed setup by 175.8 ps at SS
-(``runs/eco_1_1.rst``). The scaler keeps the bit in its window queue beside bank, group, user and
-batch, registers it with the norm read address, and gives a masked (u,k)
-mantissa 0 when the norm word is taken into the norm and mantissa
-registers. The shift field is kept. The bit travels with the window, as
-the bank bit does, because the last windows of an RB are scaled after the
-bank pair has switched. A bit read at the norm fetch would take the next
-RB's mask. The forcing sits at the norm registers, off the loop path
-through the reduction and the multiplier.
-
-Why the delta is exactly zero
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-With m = 0 the product c*m is zero in I and Q. The rounding adds
-2^(15+e), half an LSB of the result, and the shift by 16 + e drops it
-again, so ``rnd(0, 16 + e) = 0`` for every shift e from 0 to 31, and
-``sat16`` leaves 0 alone. The delta is exactly zero whatever the norm
-word's shift holds. The update then gives ``p = h*0 = 0`` and
-``rnd(0, 9) = 0``, and ``sat16(r - 0)`` is r, since r is already in range.
-The masked user's estimates are written as 0, and the residual word is
-written back unchanged, or leaves unchanged on ``rsd_out`` when the masked
-user is user 7.
-
-The reference model has no mask. A masked user's results are the model's
-with that user's mantissas set to zero in the RB's norm words, which is
-how a checker predicts them.
-
-What does not change
-~~~~~~~~~~~~~~~~~~~~
-
-A masked user keeps its windows, so the schedule is that of release 1.0.
-A sweep still takes 768 cycles a symbol, every window still issues, and
-the residual memory is read and written as before. ``rsd_out`` carries 96
-beats and ``est_out`` 48 words per symbol, with zero estimates in the
-halves of masked users. No port, memory layout, latency or start condition
-changes, and the slice is not touched.
-
-Crossings and resets
-~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 adds two synchronizers and one path that ends on a register of
-the other domain without one:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Path
-     - Direction
-     - Carries
-   * - ``u_mask.u_req_sync``
-     - ``ctl_clk`` to ``clk``
-     - user mask request
-   * - ``u_reg_port.u_mask_ack_sync``
-     - ``clk`` to ``ctl_clk``
-     - user mask acknowledge
-   * - ``u_reg_port.user_mask`` to ``u_mask.pending``
-     - ``ctl_clk`` to ``clk``
-     - the held mask, a qualified crossing, loaded only while the
-       synchronized request is high
-
-The held mask needs the same bound as the level synchronizers (943 ps, no
-hold check), so that its bits settle within one core cycle of each other.
-The SDC of release 1.0 names its synchronizers by instance and does not
-cover these three paths, and the ECO's constraints must add them.
-
-The pending register belongs to the control reset. It is set to 0xFF
-while ``clk`` sees ``ctl_rst_n`` low (``ctl_in_reset``, through
-``u_bist_ctrl.u_pin_sync``), and a core reset alone keeps it, so
-``USER_MASK`` always reads back the value that the next RB will use. A
-core reset or a BIST hold resets the sequencer, and the first symbol after
-it loads the mask in use. A control reset alone leaves the mask in use, so
-the RB in progress finishes on its mask and the next switch loads 0xFF,
-unless a write came since. The core's acknowledge is held low by the core
-reset but not by the BIST hold. A write during a core reset is therefore
-taken and acknowledged after the reset ends, and a write during a BIST hold
-is taken and acknowledged as usual. A write during a control reset is not
-accepted. After power-up the pending register is known only after a
-control reset, as the register port is.
-
-The minimum reset lengths of release 1.0 still hold. A control reset drops
-``mask_req`` by the third ``ctl_clk`` edge after ``ctl_rst_n`` falls, and
-``clk`` sees the request low about two core cycles later. That is inside
-the shortest control reset (four ``ctl_clk`` cycles, 40 ns), during which
-the pending register is held at 0xFF. No request from before the
-reset is taken after it, and ``mask_ack`` is low before the port leaves
-its reset. The mask handshake in ``clk`` takes the three cycles of the
-error clear, which the eight cycles of a core reset already cover.
-
-Layout of the ECO
-~~~~~~~~~~~~~~~~~
-
-The release run left 13.2 ps of whole-chip skew (86.8 ps at SS against
-100) and 5.2 ps of flat hold at FF (``runs/release_1_0.rst``). The ECO is
-laid out so that it spends neither:
-
-* Every new cell is placed in the top's free sites. No cell of release 1.0
-  is moved or removed, except fill and decap cells that make room, which
-  are listed. Ports, pins, outline and slices do not change.
-* New flops are scan flops, stitched into chains of their own clock
-  domain: the ``clk`` flops into the top's chains 64 to 70 and the
-  ``ctl_clk`` flops into chain 71.
-* New flops are clocked from new leaf buffers tapped from the nearest
-  branch net of their domain's tree and padded into the top's 20 ps
-  window. No existing leaf takes more load and no tree buffer changes.
-* Only the nets of the new and changed cells are routed again.
-
-Cell insertion on a routed top has stopped in detailed routing before.
-The hold repair of the second routed two-lane top stopped three times with
-``DRT-1231`` on ``u_scaler.top_i[7]_reg/SE`` (``runs/top_route.rst``), in
-the neighbourhood where the mask enters the scaler's norm registers. The
-ECO therefore starts with a trial insertion of the planned cell count at
-the scaler and the register port on the release 1.0 database
-(``runs/eco_trial.rst``). The layout steps are fixed only once the cause
-is found and handled.
-
-Sign-off of the ECO
-~~~~~~~~~~~~~~~~~~~
-
-``signoff/cdd_top_eco.toml`` signs off the ECO'd top with the locked
-limits of the top, a ``[frozen]`` table against the routed release 1.0 top
-and the ECO's own targets. Its equivalence reference is the patched RTL's
-synthesis. The slice is signed off as in release 1.0. ``make
-clock-insertion``, ``make flat-timing`` and the other checks of the
-project's own run on the ECO'd top.
-
-The ECO's physical steps follow the trial insertion (``runs/eco_trial.rst``).
-The first whole run (``runs/eco_1_1.rst``, commit ``aec9bef``) gave:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Goal
-     - ECO'd top, first run
-   * - new cells, of which flops
-     - at most 560
-     - 488, of which 39 flops; 7 leaf and 14 pad buffers
-   * - cells of release 1.0 moved or removed, fill and decap aside
-     - 0
-     - 0 and 0
-   * - nets routed again
-     - at most 1,400
-     - 1,347
-   * - detailed routing violations
-     - 0
-     - 0
-   * - setup at SS, hold at FF (sign-off)
-     - at least 0 ps
-     - -175.8 ps, +6.4 ps
-
-The setup miss and 63 slew failures on new cells stop release 1.1. The
-window's mask bit is now read in the cycle of ``win_valid`` (see the
-scaler above), which removes the worst path; the loads that the patch puts
-on nets of release 1.0 still need repair in the ECO's physical steps.
+The revision stays in the tree, outside the build and CI: the RTL and bench
+changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, the ECO's
+scripts are in ``flow/cdd_top_eco/`` and its sign-off configuration is
+``signoff/cdd_top_eco.toml``. They apply to the RTL and run with the
+``Makefile`` of commit ``b58eb70``, whose documents describe the revision
+in full. Its one whole run (``runs/eco_1_1.rst``, commit ``aec9bef``) is
+not signed off.
