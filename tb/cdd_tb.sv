@@ -1215,29 +1215,28 @@ module cdd_tb;
     end
   endtask
 
-  // Counts the clk cycles in which a stream port is active while TCK rests
-  // at 0 after the falling edge in Update-DR of BIST select.
+  // Samples the stream ports at every clk edge while TCK rests at 0 after
+  // its falling edge in Update-DR of BIST select. As in run_bist without a
+  // rest, every sample from edge 13 on must be idle.
   task automatic check_hold_at_rest(input int rest);
     int active;
-    int first;
+    int last;
     @(tap_rest_fall);
-    repeat (HOLD_AFTER) @(posedge clk);
     active = 0;
-    first = -1;
-    for (int edge_count = HOLD_AFTER + 1; edge_count < rest; edge_count++) begin
+    last = 0;
+    for (int edge_count = 1; edge_count < rest; edge_count++) begin
       @(posedge clk);
       if (rsd_in_ready || chn_in_ready || rsd_out_valid || est_out_valid) begin
-        active = active + 1;
-        if (first < 0) begin
-          first = edge_count;
-          $display("cycle %0d: clk edge %0d after the falling edge of TCK in Update-DR of BIST select: rsd_in_ready %b chn_in_ready %b rsd_out_valid %b est_out_valid %b",
-                   cycle, edge_count, rsd_in_ready, chn_in_ready, rsd_out_valid, est_out_valid);
+        last = edge_count;
+        if (edge_count > HOLD_AFTER) begin
+          active = active + 1;
         end
       end
     end
-    $display("cycle %0d: TCK rested at 0 for %0d clk cycles after the falling edge in Update-DR", cycle, rest);
+    $display("cycle %0d: TCK rested at 0 for %0d clk cycles after its falling edge in Update-DR; stream ports last sampled active at clk edge %0d",
+             cycle, rest, last);
     if (active != 0) begin
-      flag($sformatf("stream ports active in %0d of the %0d clk cycles from edge %0d on, while TCK rests at 0 after its falling edge in Update-DR of BIST select",
+      flag($sformatf("stream ports active at %0d of the %0d clk edges from edge %0d on, while TCK rests at 0 after its falling edge in Update-DR of BIST select",
                      active, rest - HOLD_AFTER - 1, HOLD_AFTER + 1));
     end
   endtask
