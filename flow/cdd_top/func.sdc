@@ -1,5 +1,7 @@
 # CLOCKS
 create_clock -name clk -period 943 [get_ports clk]
+# The TAP's instruction and BIST control registers and TDO take the falling
+# edge of ctl_clk, so paths into and out of them have half its period.
 create_clock -name ctl_clk -period 10000 [get_ports ctl_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
