@@ -5,7 +5,8 @@ The design is verified at the ports of ``cdd_top`` by one self-checking
 testbench, ``tb/cdd_tb.sv``, written from the specification and the
 interface note. It reads its stimulus and the expected outputs from the
 case folders in ``tests/cases``, which the reference model writes, and it
-does not look inside the design. The slice is verified through the top:
+does not look inside the design, apart from two probes in a build of its
+own (section RTL probes). The slice is verified through the top:
 its sign-off configuration runs the same bench with the slice standing as
 ``dut.g_slice[0].u_slice``.
 
@@ -20,6 +21,13 @@ the sticky errors. ``model/test_model.py`` checks the model against
 floating point, checks that a sweep is a projection, and checks the
 receiver and bank-selection rules on small hand-made streams. It also
 regenerates every case and compares it with the committed folder.
+
+Each case starts with both bank pairs clear. A case may also hold a core
+reset alone, given in its ``resets.txt`` as the number of residual and
+channel items that the chip has taken before it. There the model clears
+the sticky errors and both inputs, so a symbol or load in flight is lost
+and the rest of it is discarded, and it keeps both bank pairs with their
+blocks (specification, section Resets).
 
 ``model/gen_cases.py`` writes the cases. Each holds the two input streams,
 the expected ``rsd_out`` beats and ``est_out`` words, the sticky errors at
@@ -52,6 +60,14 @@ the end and the fate of every symbol and load.
      - norms over every shift and the mantissa limits, saturating deltas
        and updates
      - none
+   * - ``core_reset``
+     - loads of RB 150, 151 and 152, seven symbols of RB 150 and four of
+       RB 151, a core reset alone after 480 beats and 4,193 words (word 0
+       of RB 152's load taken)
+     - ``02``
+   * - ``core_reset_fresh``
+     - another load of RB 151, two symbols
+     - none
 
 The bench compares every output beat and word with the case, with its
 ``first``, ``last`` and RB number. At the end of a case it reads ERROR
@@ -62,9 +78,20 @@ Testbench runs
 --------------
 
 The runs are listed in ``design.json`` (and in the slice's own
-``designs/cdd_slice.json``). Each is one ``+test=NAME``, and each ends with
-``BENCH PASS`` or ``BENCH FAIL``. The last column names the finding of the
-design review that the run covers.
+``designs/cdd_slice.json``). ``+test`` takes one run or a comma-separated
+list, each from its own power-on, so ``design.json`` holds the fourteen
+runs below in the twelve entries that sign-off allows (``r4,core_reset``
+and ``scaling,tap_rest``). Every entry ends with ``BENCH PASS`` or ``BENCH
+FAIL``. The last column names the finding of the design review that the
+run covers.
+
+A case starts after power-up, a common reset or the BIST hold, which clear
+both bank pairs. Where a run restarts a case after ``rst_n`` alone, the
+pairs keep their blocks. The run then holds both sources, reads STATUS,
+checks that the live pair is still loaded and moves the case's RB numbers
+on past the kept blocks (``rb_shift``), so that the outcome is the model's.
+A block left unused in the idle pair is retired by the case's first symbol,
+and the run then also expects ``CHN_UNUSED``.
 
 .. list-table::
    :header-rows: 1
@@ -87,12 +114,13 @@ design review that the run covers.
      - R1, R13
    * - ``r2``
      - case ``loads`` with every load held back until residual beats
-       wait, then again after a core reset
-     - every output; ERROR ``0e``; that loads did come late
+       wait, then again after ``rst_n`` alone at RB numbers moved on by 8
+     - every output; ERROR ``0e``; that loads did come late; the live
+       pair still loaded after ``rst_n``
      - R2, R12
    * - ``r4``
      - case ``rb_switch`` with a two-symbol ``est_out`` stall, then
-       again with RB numbers 255 and 0
+       again after a common reset with RB numbers 255 and 0
      - every estimate across the bank swap and the RB wrap
      - R4
    * - ``r5``
@@ -102,17 +130,20 @@ design review that the run covers.
        checked sweep after the reload
      - R5
    * - ``r6``
-     - case ``align``; single-beat symbol and load; ``rst_n`` alone in
-       the middle of a symbol and of a load, with the cut tails sent
+     - case ``align``; single-beat symbol and load after ``rst_n`` alone;
+       ``rst_n`` alone in the middle of a symbol and of the only load,
+       with the cut tails sent
      - every output; ERROR; the first load and symbol after each reset
-       are processed
+       are processed; the live pair still loaded after ``rst_n``
      - R6, R11, R14
    * - ``resets``
      - ``rst_n`` alone while a symbol leaves; ``ctl_rst_n`` alone with a
-       read pending; both at their minimum length, alone and together,
-       after random traffic; each reset stepped through an ERROR clear
-     - ports idle in reset; register reads during ``rst_n``; an access in
-       the first cycle after each reset; no lost or false clear
+       read pending; both at their minimum length, alone and together (a
+       common reset), after random traffic that follows a common reset;
+       each reset stepped through an ERROR clear
+     - ports idle in reset; register reads during ``rst_n``, with the live
+       pair still loaded; an access in the first cycle after each reset;
+       no lost or false clear
      - R6, R11, R15
    * - ``ports``
      - case ``rb_switch`` with random stalls on all four streams; the
@@ -140,6 +171,27 @@ design review that the run covers.
      - case ``scaling``
      - every output at the limits of the number formats
      -
+   * - ``core_reset``
+     - case ``core_reset``: ``rst_n`` alone for 8 cycles once the fifth
+       symbol of RB 150 has left ``est_out``, with RB 151 loaded in the
+       idle pair and word 0 of RB 152 waiting at the port; the residual
+       source holds symbol 6 until after the reset and the channel source
+       goes on. Then a common reset, and BIST with the core reset that
+       ends it, each followed by case ``core_reset_fresh`` (RB 151, then
+       RB 150) with its load held for two sweeps
+     - STATUS [4:2] the same after the reset as before it; every output of
+       RB 150's last two symbols and RB 151's four; ERROR ``02`` (the rest
+       of RB 152's load discarded); STATUS [4:2] = 0b100 after power-up,
+       the common reset and the BIST hold, and no output before the held
+       load is sent
+     -
+   * - ``tap_rest``
+     - as ``r5``, with TCK resting at 0 for 300 ``clk`` cycles after its
+       falling edge in Update-IR of BIST_CTRL and in Update-DR of select
+     - every sample of the stream ports idle from the 13th ``clk`` edge
+       after that falling edge in Update-DR until TCK runs again; BIST
+       passes; a checked sweep after the reload
+     - R5
 
 The macro models in ``tb/models`` take the fault plusargs.
 ``+macro_fault=TEXT`` holds read data bit 0 at 1 in every macro whose
@@ -187,8 +239,79 @@ text as any run of characters and the run names
 (``runs/signoff_slice.rst``) and on the release run's one-lane slice
 (``runs/release_1_0.rst``).
 
-The twelve runs simulate in 7.1 s in all (``rtl_simulation_s`` of the top
-run below), within the 40 s that the mutant and netlist runs allow.
+The twelve entries simulate in 15.2 s in all (``rtl_simulation_s`` of
+``signoff run signoff/cdd_top.toml --only design,bench -j 3`` on commit
+``1776552``), within the 40 s that the mutant and netlist runs allow. The
+same command gave 12.5 s for the twelve runs of commit ``cd51f34``, before
+``core_reset`` and ``tap_rest``, on the same machine.
+
+RTL probes
+----------
+
+Two rules cannot be seen at the ports in a two-state simulation, so the
+bench checks them on registers inside the top. The probes name registers
+that a netlist does not have, and sign-off's bench must stay at the ports,
+so they are compiled only where ``CDD_RTL_PROBES`` is defined.
+``tb/run_probes.sh`` builds the bench that way under
+``build/bench/probes1`` and runs every entry of ``design.json`` on the RTL
+(``tb/run_probes.sh 2`` at two lanes). It passes when every run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Probe
+     - Rule
+   * - ``u_bist_ctrl.done_q``, ``pass_q``, ``fail_q``
+     - pass and the fail bits do not change in the ``clk`` cycle in which
+       done rises, while done is set, or in the cycle in which done falls.
+       The three cross to ``ctl_clk`` as separate bits of one level
+       synchronizer, so only then does every read that shows done show the
+       final result (interface note, section TAP). The probe is active in
+       every BIST run: ``r5``, ``tap_rest``, ``core_reset`` and the three
+       ``mbist`` entries.
+   * - ``u_tap.ir``
+     - 0.5 ns after the falling edge of TCK in Update-IR, the instruction
+       register holds the instruction just shifted in, in the runs that
+       rest TCK there (``tap_rest``)
+
+We ran ``tb/run_probes.sh`` and ``tb/run_probes.sh 2`` on commit
+``1776552``, and every entry passed at one and at two lanes. During the
+rest of TCK in ``tap_rest`` the stream ports were last sampled active at
+the 3rd ``clk`` edge after the falling edge in Update-DR at one lane, and
+at the 4th at two lanes.
+
+Runs seen to fail
+~~~~~~~~~~~~~~~~~
+
+The new checks were run on RTL that breaks each rule:
+
+- On the RTL of commit ``cd51f34``, where a core reset cleared the bank
+  flags, the TAP updated at the rising edge that leaves the Update state,
+  and done and pass rose together, ``core_reset`` and ``tap_rest`` failed
+  in the bench that sign-off builds, and the BIST probe failed in every
+  BIST run::
+
+      ERROR cycle 6214 (5859.700 ns): STATUS [4:2] reads 100 after a core reset alone, expected 011
+      ERROR cycle 9285 (8756.227 ns): core_reset: rsd_out gave 480 of 481 beats in 3072 cycles
+      ERROR cycle 24645 (23240.707 ns): core_reset not complete after 15360 cycles: rsd_in 674 of 1056, chn_in 6288 of 6288, rsd_out 480 of 1056, est_out 240 of 528
+      ERROR cycle 4183 (3945.041 ns): stream ports active at 287 of the 287 clk edges from edge 13 on, while TCK rests at 0 after its falling edge in Update-DR of BIST select
+      ERROR cycle 3515 (3314.200 ns): instruction register holds 0001 after the falling edge of TCK in Update-IR, expected 1000
+      ERROR cycle 3870 (3649.882 ns): BIST fail 0000000 and pass 0 changed to 0000000 and 1 as done rose
+      ERROR cycle 8573 (8084.811 ns): BIST fail 1000000 and pass 0 changed to 0000000 and 0 as done fell
+
+  The last line is from the run with the norm memory fault. On that RTL
+  ``r2``, ``r6`` and ``resets`` also fail, on the check that the live pair
+  stays loaded after ``rst_n`` alone.
+- On a copy of the present RTL whose bank flags a common reset does not
+  clear, ``core_reset`` failed with ``STATUS [4:2] reads 110 after a
+  common reset, expected 100``, and the old block of RB 151 served the
+  new symbol (``core_reset_fresh rsd_out beat 0 ... slice 0 reads
+  3d171c44, expected 102ef710``).
+- On a copy whose bank flags the BIST hold does not clear, it failed with
+  ``STATUS [4:2] reads 001 after BIST and a core reset, expected 100``,
+  and the symbol of RB 150 was dropped against the kept RB 151 (ERROR
+  ``04``, nothing sent on ``rsd_out``).
 
 Assertions in the RTL
 ---------------------
@@ -235,15 +358,15 @@ Two-lane workload
 -----------------
 
 ``make lanes2`` runs ``tb/run_lanes2.sh``, which builds the bench with
-``CDD_LANES=2`` under ``build/bench/lanes2`` and runs ``+test=workload``.
-It passes when the run passes, and the run then prints ``FIGURE
-sweep_cycles 384``, the rate at two lanes. The read-after-write assertion
-then checks the 24-cycle window with its four spare cycles. It stays
-outside sign-off because sign-off's bench cannot set ``LANES``.
+``CDD_LANES=2`` under ``build/bench/lanes2`` and runs ``+test=workload``
+and ``+test=core_reset``. It passes when both runs pass, and the workload
+then prints ``FIGURE sweep_cycles 384``, the rate at two lanes. The
+read-after-write assertion then checks the 24-cycle window with its four
+spare cycles. It stays outside sign-off because sign-off's bench cannot set
+``LANES``.
 
-We ran ``make lanes2`` on commit ``f8fdd7d`` on 2026-12-26. It passed at
-384.00 cycles per symbol, with 15 single-cycle norm stalls on ``chn_in``
-(7 at one lane, in the ``workload`` run of the sign-off bench).
+We ran ``make lanes2`` on commit ``1776552``. Both runs passed, the
+workload at 384.00 cycles per symbol.
 
 Four-state reset
 ----------------
@@ -257,15 +380,16 @@ one lane, and both orders passed with 20 probes known after reset.
 Coverage and mutants
 --------------------
 
-The one-lane figures come from the same command on both levels, run on
-commit ``f8fdd7d`` on 2026-12-26 with the tool's default mutant draw:
+The one-lane figures come from the same command on both levels, with the
+tool's default mutant draw, on the RTL and bench of commit ``1776552``:
 
 - ``signoff run signoff/cdd_slice.toml --only
-  lock,design,bench,coverage,mutants -j 3``;
+  lock,design,bench,coverage,mutants -j 2``;
 - ``signoff run signoff/cdd_top.toml --only
   lock,design,bench,coverage,mutants -j 3``.
 
-Every check of both runs passed. The two-lane figures are those of the
+Every check of both runs passed (lock was not applicable, since the
+checkout has no lock folder beside it). The two-lane figures are those of the
 earlier builds, from ``signoff run`` on commit ``df251a1`` on 2026-12-25:
 ``--only bench,mutants,coverage`` on the top and ``--only bench,mutants``
 on the slice.
@@ -293,20 +417,20 @@ on the slice.
      - 17
    * - lines covered
      - 90%
-     - 99.8% (1,164 of 1,166)
+     - 99.8% (1,163 of 1,165)
      - 100% (444 of 444)
      - 99.8% (1,144 of 1,146)
      -
    * - branches covered
      - 90%
-     - 99.7% (632 of 634)
+     - 99.7% (635 of 637)
      - 100% (220 of 220)
      - 99.7% (614 of 616)
      -
    * - bench simulation time
      - 40 s
-     - 7.1 s
-     - 7.4 s
+     - 15.6 s
+     - 15.0 s
      - 8.9 s
      - 10.1 s
    * - cycles per symbol
@@ -315,6 +439,9 @@ on the slice.
      - 768
      - 384
      - 384
+
+The one-lane simulation times were taken on a machine on which the twelve
+runs of commit ``cd51f34`` take 12.5 s (section Testbench runs).
 
 Each level's mutants are drawn from its own RTL, and the generate branches
 of ``LANES`` change that RTL, so the one-lane draw is not the two-lane one
@@ -346,8 +473,9 @@ Remaining survivors
 
 Each survivor of the one-lane draw below was judged against the
 specification. None changes what the ports show under legal use, so no
-port-level test can catch it. We ran the top's seven survivors through all
-twelve runs of the present bench once more, and each passed every run.
+port-level test can catch it. The same seven survived the twelve entries
+of the present bench in the top's run on commit ``1776552``, and the same
+four in the slice's.
 
 Top (``cdd_top``):
 
@@ -410,122 +538,16 @@ Slice (``cdd_slice``):
   changes ``win_group`` only together with a window command, so loading it
   every cycle gives the same value.
 
-Release 1.1 bench
------------------
+Release 1.1 bench, deferred
+---------------------------
 
-Release 1.1 adds USER_MASK. The bench change is ``eco/tb.patch``, which
-``make eco-src`` applies to a copy of ``tb/`` beside the patched RTL, so
-``tb/cdd_tb.sv`` stays as release 1.0 built it. The patched bench expects
-ID and IDCODE 0x2CDD0001, takes 0x18 instead of 0x14 as its unmapped
-address, and adds three runs. Their expected outputs come from the user
-mask cases of ``tests/cases``, in which every block has its own mask
-(``tests/cases/README.rst``). The model zeroes the delta of a masked user
-and copies the mask into use at each bank switch.
-
-A block's mask is written once the block before it has sent its first
-beat, so after that block's switch, and beat 95 of the block's first
-symbol is held until the write is acknowledged, so the switch comes after
-it. The write also sets bits [31:8], which must be ignored.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 38 38 8
-
-   * - Run
-     - Drives
-     - Checks
-     - Finding
-   * - ``mask_users``
-     - case ``mask_users``: users 0 to 6 masked alone, then 0x7F, 0xFF
-       and 0x7F on back-to-back blocks, 0x00 and 0xFF
-     - every output; 768 cycles per symbol over the blocks where bit 7
-       changes
-     - R19
-   * - ``mask_switch``
-     - case ``mask_switch``, 16 writes each requested about 64 ``clk``
-       cycles after a reference edge, with beat 95 of the block's first symbol
-       released 60 to 140 cycles after it (one-cycle steps from 90 to 98)
-     - every beat and word matches the new or the old mask, the same for
-       both symbols of the block; new where the write was acknowledged
-       before beat 95; both outcomes occur
-     -
-   * - ``mask_regs``
-     - USER_MASK and ID as registers; ``rst_n`` and ``ctl_rst_n`` alone
-       and together at their minimum; a write during a long ``rst_n`` and
-       during a ``ctl_rst_n`` over a bank switch; each reset stepped over
-       a write (control side in 10 ns steps, core side in two-cycle steps);
-       a write held over both resets and one during the BIST hold
-     - reset value 0xFF with [31:8] zero; IDCODE after Test-Logic-Reset
-       with bit 0 set; the value read back after each reset and step is
-       the one the next block uses (every control step, every fourth core
-       step); a write during ``rst_n`` acknowledged after it; none during
-       ``ctl_rst_n``; an access in the first cycle after each reset
-     - R22
-   * - existing runs
-     - as above, on the patched RTL with every mask at 0xFF
-     - as above
-     -
-
-``+test`` takes a comma-separated list, each run from its own power-on,
-so the patched design keeps to twelve runs (``r4,mask_users``,
-``r5,mask_switch`` and ``scaling,mask_regs``).
-
-On ``eco/rtl.patch`` of commit ``b5b7593``, ``scaling,mask_regs`` failed
-because ``cdd_reg_port`` cleared ``reg_rdata`` when it took a USER_MASK
-write, several cycles before ``reg_ack`` rose, against the register port
-rule of the interface note::
-
-    ERROR cycle 6361 (5998.700 ns): reg_rdata changed from 2cdd0001 to 00000000 without a rising reg_ack
-
-Coverage and mutants stopped with an error there, since both need every
-run to pass. The patch was corrected in ``f4f1984``. The figures below are
-from ``signoff run`` on that patch with the twelve runs above, ``--only
-design,bench`` and then ``--only coverage,mutants`` at two threads, with
-the tool's default draw.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Bar
-     - Patched top
-   * - runs passing
-     - 12
-     - 12
-   * - simulation time of the runs
-     - 40 s
-     - 16.6 s, on a loaded machine
-   * - lines covered
-     - 90%
-     - 99.8% (1,204 of 1,206)
-   * - branches covered
-     - 90%
-     - 99.5% (657 of 660)
-   * - mutants caught, all modules
-     - 26 of 30
-     - 27
-   * - mutants caught, control logic
-     - 14 of 20
-     - 16
-
-Three of the drawn mutants are in the new logic (the pending register
-of ``cdd_mask_regs``, the acknowledge synchronizer and the USER_MASK
-branch of ``cdd_reg_port``), and all three were caught. The seven survivors
-are in release 1.0's logic. The uncovered branches are the wait in
-MASK_START and CLEAR_START for an acknowledge that is still high, and the
-default state. A four-phase requester cannot reach the first two, because
-the acknowledge has fallen before the next request is taken. The mutant
-check took 21 min 57 s at two threads on a machine shared with a layout
-build, and 18 min 17 s for release 1.0's top on the same machine earlier.
-A second draw (``--seed 2``), run on the earlier patch with only the
-``reg_rdata`` clear removed, caught 29 of 30 and 18 of 20, with three
-mutants in the new logic, all caught.
-
-To see the data runs fail, the mask in use was loaded at every symbol
-start in a copy of the patched RTL. ``mask_users`` then fails on the
-second symbol of the first 0x7F block, and ``mask_switch`` reports blocks
-1 to 7 as mixed. On the RTL of release 1.0, ``mask_users`` fails on the
-first block.
+The bench of the deferred release 1.1 (specification, section Release 1.1:
+user mask, deferred) is ``eco/tb.patch``. It adds the runs
+``mask_users``, ``mask_switch`` and ``mask_regs`` on the user mask cases of
+``tests/cases`` and expects ID and IDCODE 0x2CDD0001. It applies to
+``tb/cdd_tb.sv`` of commit ``b58eb70``, where ``make eco-src`` builds the
+patched bench and CI ran it, with coverage and mutants, on the patched
+RTL. It does not apply to the present bench, where 6 of its 23 hunks fail.
 
 What was not run
 ----------------
@@ -542,12 +564,21 @@ What was not run
   (``runs/signoff_top.rst``), and have not run at one lane.
 - The present bench was not run in Icarus. Only the ``scaling`` run has
   passed there, on an earlier bench.
-- ``tb/run_lanes2.sh`` covers the workload only. The other runs were
-  not repeated at two lanes after the lane count changed.
+- ``tb/run_lanes2.sh`` covers ``workload`` and ``core_reset`` only. Every
+  entry ran at two lanes once, through ``tb/run_probes.sh 2`` on commit
+  ``1776552``, but no make target repeats that.
+- No make target or CI step runs ``tb/run_probes.sh``, so its two rules
+  are checked only where the script is run.
+- ``core_reset`` and ``tap_rest`` have not run on netlists (``gatesim``).
+  A netlist has no RTL probes, so there ``tap_rest`` checks the hold at
+  the ports alone and nothing checks the BIST result crossing.
+- ``core_reset`` resets between symbols, so no symbol is in flight and
+  the producers resend nothing. ``rst_n`` alone in the middle of a symbol
+  is left to ``r6``, which starts another case after it instead of going
+  on with the same RB.
 - A March engine that skips the last address of an element cannot be
   shown with a stuck-at fault, because each address is also visited by an
   element of the other direction. No coupling or transition fault model
   exists in the macro models.
-- The release 1.1 runs have not run on netlists (``gatesim``), and the
-  core-side reset steps check the mask in use by a block on every fourth
-  step only.
+- The release 1.1 runs do not run on the present bench (section Release
+  1.1 bench, deferred).
