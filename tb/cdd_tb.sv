@@ -2001,10 +2001,6 @@ module cdd_tb;
   endtask
 
   // RUN: CORE_RESET
-  // Case core_reset: RB 150 runs, RB 151 waits in the idle pair and the
-  // first word of RB 152's load waits at the port when rst_n falls for its
-  // minimum, after the fifth symbol has left est_out. The producers then go
-  // on, the residual source from symbol 6, which it held back until now.
   task automatic expect_pairs(input logic [2:0] expected, input string where);
     logic [31:0] value;
     repeat (4) @(posedge ctl_clk);
@@ -2029,6 +2025,10 @@ module cdd_tb;
     chn_offer_pct = 100;
   endtask
 
+  // Case core_reset: RB 150 runs, RB 151 waits in the idle pair and the
+  // first word of RB 152's load waits at the port when rst_n falls for its
+  // minimum, after the fifth symbol has left est_out. The producers then go
+  // on, the residual source from symbol 6, which it held back until now.
   task automatic test_core_reset();
     logic [31:0] value;
     logic [2:0] pairs;
