@@ -243,7 +243,7 @@ ci: ci-place synth-top abstract-slice
 	$(PYTHON) scripts/check_targets.py --odb $(call results,cdd_slice)/3_3_place_gp.odb \
 	  --settings flow/cdd_slice/config.mk --top-settings flow/cdd_top/config.mk
 	$(PYTHON) -m unittest discover -s tests -v
-	$(MAKE) --no-print-directory xcheck slvt
+	$(MAKE) --no-print-directory xcheck slvt probes
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the slice's views, the sign-off command on
@@ -299,9 +299,14 @@ include flow/common/checks.mk
 include flow/common/ir.mk
 
 # Two-lane workload, outside signoff because the bench cannot set LANES.
-.PHONY: lanes2
+.PHONY: lanes2 probes
 lanes2:
 	sh tb/run_lanes2.sh
+
+# Every bench run with the RTL probes (the BIST result crossing and the
+# instruction register), which sign-off's bench may not reach.
+probes:
+	sh tb/run_probes.sh
 
 .PHONY: clean-slice clean-top
 clean-slice:
