@@ -68,7 +68,7 @@
       "+test=workload",
       "+test=r1",
       "+test=r2",
-      "+test=r4",
+      "+test=r4,core_reset",
       "+test=r5",
       "+test=r6",
       "+test=resets",
@@ -76,7 +76,7 @@
       "+test=mbist",
       "+test=mbist +macro_fault=u_norm_mem",
       "+test=mbist +macro_fault=g_slice[3].u_slice.*u_bank0 +macro_fault_value=0 +macro_fault_addr=254",
-      "+test=scaling"
+      "+test=scaling,tap_rest"
     ]
   },
   "spec": "doc/spec.rst",
