@@ -1012,15 +1012,17 @@ Changes after the freeze:
   Reason: the integration notes (section Resets) promise that a core reset
   of one chip costs at most the symbol and the load in flight, but the
   core reset cleared the flags of complete blocks, and their symbols
-  waited under rule 5 for loads that the producer never sends again.
+  waited under rule 5 for loads that the producer never sends again. The
+  bench run ``core_reset`` fails on the RTL before the change.
 * ``cdd_tap.sv``: the instruction register's output and ``BIST_CTRL`` load
   at the falling edge of ``ctl_clk`` in Update-IR and Update-DR. Reason:
   IEEE 1149.1 latches them on that edge, and with TCK resting at 0 after
-  it BIST select did not take effect.
+  it BIST select did not take effect. The bench run ``tap_rest`` and the
+  instruction-register probe of ``make probes`` fail before the change.
 * ``cdd_bist_ctrl.sv``: BIST pass and the fail bits load only while done is
   low. Reason: done and pass rose at one edge and crossed to ``ctl_clk`` as
   separate bits, so a read could show done set with pass clear and no fail
-  bit.
+  bit. The BIST result probe of ``make probes`` fails before the change.
 
 These three changes make release 1.0.1. They touch only the top, whose
 layout is built again from them. ID and IDCODE stay those of release 1.0.
