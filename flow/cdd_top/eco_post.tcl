@@ -61,7 +61,8 @@ report_slack "after $swapped swaps"
 # whose next drive strength gains the most takes it, one cell an endpoint a
 # round, judged by the timer on the extracted wires. Only the resized cells
 # move in legalization, and their nets and the nets of every cell within
-# 2 um of them are routed again.
+# 2 um of them are routed again, since a moved cell can take its neighbours'
+# access points (DRT-1231).
 proc drive_twins {master_name barred} {
   set pattern {^(.+)x([0-9]+p?[0-9]*f?)_ASAP7_75t_(SL|L|R)$}
   if {![regexp $pattern $master_name -> base drive vt]} {
@@ -154,9 +155,6 @@ if {[llength $resized] > 0} {
       lappend held $inst
     }
   }
-  # Two free sites either side of a moved cell, since an abutted one took the
-  # access points of a scan flop's enable (DRT-1231 on the first try).
-  set_placement_padding -instances [get_cells $resized] -left 2 -right 2
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
