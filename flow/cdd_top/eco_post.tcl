@@ -95,32 +95,23 @@ if {[worst_slack -corner slow -max] < $margin} {
     set ends [find_timing_paths -path_delay max -corner slow -slack_max $margin \
       -group_path_count 100 -endpoint_path_count 1]
     if {[llength $ends] == 0} break
-    # The paths are read out first, since a cell change leaves them stale.
-    # Endpoints are flop pins, which no change replaces.
-    set paths {}
-    foreach end $ends {
-      set names {}
-      foreach point [get_property $end points] {
-        set iterm [sta::sta_to_db_pin [get_property $point pin]]
-        if {$iterm eq "NULL"} continue
-        set inst [$iterm getInst]
-        set name [$inst getName]
-        if {$name in $names || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
-        lappend names $name
-      }
-      lappend paths [list [get_property $end endpoint] $names]
-    }
     set changed 0
-    foreach path $paths {
-      lassign $path endpoint names
+    foreach end $ends {
+      set endpoint [get_property $end endpoint]
       set before [get_property $endpoint slack_max]
       if {$before >= $margin} continue
       set worst_before [worst_slack -corner slow -max]
       set best_gain 0.2
       set best {}
-      foreach name $names {
-        set current [[[ord::get_db_block] findInst $name] getMaster]
-        set current [$current getName]
+      set seen {}
+      foreach point [get_property $end points] {
+        set iterm [sta::sta_to_db_pin [get_property $point pin]]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {$name in $seen || [$inst isDoNotTouch] || [[$inst getMaster] isSequential]} continue
+        lappend seen $name
+        set current [[$inst getMaster] getName]
         foreach twin [drive_twins $current $barred] {
           replace_cell $name $twin
           set gain [expr {[get_property $endpoint slack_max] - $before}]
