@@ -121,6 +121,9 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/cd
 # The setup swaps of eco_post.tcl run either way.
 export ECO_REPAIR = 0
 export ECO_SETUP_MARGIN = 5
+# Rounds of drive-strength repair after the swaps, each with a route of the
+# touched nets (eco_post.tcl).
+export ECO_RESIZE_ROUNDS = 4
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_ROUNDS = 5
 export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
