@@ -9,10 +9,10 @@ with it. The ports and registers themselves are specified in the interface
 note, and the behaviour behind them in the specification.
 
 The block is release 1.0.1, which changes only the top's RTL of release 1.0
-(specification, section RTL freeze), so its top is laid out again. No run
-of release 1.0.1 is recorded in ``runs/`` yet, and the figures below come
-from the release 1.0 run of both levels (``runs/release_1_0.rst``). Each
-table names the check that gives its figures.
+(specification, section RTL freeze), so its top is laid out again. The
+figures below come from the release 1.0.1 run of both levels
+(``runs/release_1_0_1.rst``), and each table names the check that gives
+them.
 
 Die and pins
 ------------
@@ -481,10 +481,11 @@ deferred).
 Open items
 ----------
 
-Release 1.0 passes sign-off at both levels, with its release bars, and
-every check of the project's own on the final netlists. Three of the
-design review's clock goals behind the skew limit are missed and stand in
-``signoff/pending`` (key ``clock_goals``). Skew itself is within its limit.
+Release 1.0.1 passes the sign-off checks at both levels and every check
+of the project's own on the final netlists (``runs/release_1_0_1.rst``).
+Three of the design review's clock goals behind the skew limit are missed
+and stand in ``signoff/pending`` (key ``clock_goals``). Skew itself is
+within its limit.
 
 .. list-table:: Clock goals missed in the release run (``make clock-insertion``)
    :header-rows: 1
@@ -494,10 +495,10 @@ design review's clock goals behind the skew limit are missed and stand in
      - Release run
    * - span of the top's sinks at SS, memory clock pins included
      - 30 ps
-     - 34.0 ps (20.4 ps at FF)
+     - 40.9 ps (28.6 ps at FF)
    * - the top's mean against the slices' registers
      - 10 ps
-     - 13.7 ps ahead at FF (5.6 ps behind at SS)
+     - 16.9 ps ahead at FF (0.0 ps apart at SS)
    * - span of each slice's sinks at SS, memories included
      - 25 ps
      - 29.2 ps (20.6 ps at FF)
@@ -505,27 +506,27 @@ design review's clock goals behind the skew limit are missed and stand in
 Beyond these, two things are not covered: insertion and skew at TT, and
 timing with the chip's own drivers and loads.
 
-.. Figures of the release 1.0 run.
+.. Figures of the release 1.0.1 run.
 
-.. |clk_mean_ss| replace:: 420.8 ps
-.. |clk_mean_tt| replace:: 316.3 ps
-.. |clk_mean_ff| replace:: 256.6 ps
-.. |clk_reference_ss| replace:: 393.4 ps, 448.2 ps
-.. |clk_reference_tt| replace:: 295.7 ps, 336.8 ps
-.. |clk_reference_ff| replace:: 240.1 ps, 273.2 ps
-.. |clk_insertion_ss| replace:: 462.4 ps
-.. |clk_insertion_ff| replace:: 299.2 ps
-.. |clk_skew_ss| replace:: 86.8 ps
-.. |clk_skew_ff| replace:: 61.3 ps
-.. |ctl_clk_mean_ss| replace:: 156.2 ps
-.. |ctl_clk_mean_tt| replace:: 112.7 ps
-.. |ctl_clk_mean_ff| replace:: 89.4 ps
-.. |ctl_clk_reference_ss| replace:: 146.4 ps, 167.2 ps
-.. |ctl_clk_reference_tt| replace:: 104.7 ps, 120.7 ps
-.. |ctl_clk_reference_ff| replace:: 83.2 ps, 95.7 ps
+.. |clk_mean_ss| replace:: 422.2 ps
+.. |clk_mean_tt| replace:: 318.7 ps
+.. |clk_mean_ff| replace:: 259.9 ps
+.. |clk_reference_ss| replace:: 394.9 ps, 449.5 ps
+.. |clk_reference_tt| replace:: 298.1 ps, 339.2 ps
+.. |clk_reference_ff| replace:: 243.4 ps, 276.4 ps
+.. |clk_insertion_ss| replace:: 470.4 ps
+.. |clk_insertion_ff| replace:: 307.8 ps
+.. |clk_skew_ss| replace:: 90.0 ps
+.. |clk_skew_ff| replace:: 70.0 ps
+.. |ctl_clk_mean_ss| replace:: 169.2 ps
+.. |ctl_clk_mean_tt| replace:: 124.9 ps
+.. |ctl_clk_mean_ff| replace:: 101.3 ps
+.. |ctl_clk_reference_ss| replace:: 157.6 ps, 180.7 ps
+.. |ctl_clk_reference_tt| replace:: 116.4 ps, 133.4 ps
+.. |ctl_clk_reference_ff| replace:: 93.3 ps, 106.8 ps
 .. |scan_slice_chain_lengths| replace:: 691 or 692
 .. |scan_top_clk_chain_lengths| replace:: 549 or 550
-.. |scan_top_ctl_chain_length| replace:: 157
+.. |scan_top_ctl_chain_length| replace:: 155
 .. |scan_longest_chain| replace:: 692 flops
 .. |power_mw| replace:: 221.4 mW
 .. |power_125_mw| replace:: 276.8 mW

@@ -552,26 +552,25 @@ RTL. It does not apply to the present bench, where 6 of its 23 hunks fail.
 What was not run
 ----------------
 
-- At one lane the checks above were run, and the slice's whole sign-off
-  run in the release run passed its gate-level simulation, 24 of 24
-  (``runs/release_1_0.rst``). The top's gate-level simulation and every
-  check on the one-lane final netlists of the top have not run. The
-  two-lane builds' whole sign-off runs are recorded in
+- Release 1.0.1's whole sign-off runs (``runs/release_1_0_1.rst``) ran
+  the bench, coverage, mutants and the gate-level simulation on both
+  levels at one lane: 24 of 24 gate-level runs pass at each level, with
+  ``core_reset`` and ``tap_rest``. The project's own checks on the final
+  netlists (scan shift, four-state reset, MBIST) ran on the same build.
+  The two-lane builds' whole sign-off runs are recorded in
   ``runs/signoff_slice.rst`` and ``runs/signoff_top.rst``.
 - BIST on the final netlists and the top's scan shift are simulated by the
-  project's own scripts without cell delays. They ran on the two-lane
-  placed top (``runs/gate_sims.rst``) and on the two-lane final netlists
-  (``runs/signoff_top.rst``), and have not run at one lane.
+  project's own scripts without cell delays.
 - The present bench was not run in Icarus. Only the ``scaling`` run has
   passed there, on an earlier bench.
 - ``tb/run_lanes2.sh`` covers ``workload`` and ``core_reset`` only. Every
   entry ran at two lanes once, through ``tb/run_probes.sh 2`` on commit
   ``1776552``, but no make target repeats that.
-- No make target or CI step runs ``tb/run_probes.sh``, so its two rules
-  are checked only where the script is run.
-- ``core_reset`` and ``tap_rest`` have not run on netlists (``gatesim``).
-  A netlist has no RTL probes, so there ``tap_rest`` checks the hold at
-  the ports alone and nothing checks the BIST result crossing.
+- ``make probes`` runs ``tb/run_probes.sh`` at one lane in CI. At two
+  lanes the probes ran once (``tb/run_probes.sh 2``, commit ``1776552``).
+- A netlist has no RTL probes, so in the gate-level runs ``tap_rest``
+  checks the hold at the ports alone and nothing checks the BIST result
+  crossing.
 - ``core_reset`` resets between symbols, so no symbol is in flight and
   the producers resend nothing. ``rst_n`` alone in the middle of a symbol
   is left to ``r6``, which starts another case after it instead of going
