@@ -54,3 +54,10 @@ rebuild_1_0_slice,2026-12-27,cdd_slice,final (identical to release2_slice),42.7,
 rebuild_1_0_top,2026-12-27,cdd_top,final (identical to release2_top),12.5,0,7.4,0,0,4461,77.9,31958,eco_1_1.rst
 eco_1_1_f6a1f7f,2026-12-27,cdd_top,ECO detailed route (31 markers),,,,0,31,,,,eco_1_1.rst
 eco_1_1_aec9bef,2026-12-27,cdd_top,ECO final (sign-off),-175.8,-340.5,6.4,0,0,4516,77.9,32446,eco_1_1.rst
+r101_slice,2026-12-27,cdd_slice,final (as release2_slice),42.7,0,5.2,0,0,4691,70.6,32979,release_1_0_1.rst
+r101_top_grt,2026-12-27,cdd_top,global route,-23.4,,,0,,,,,release_1_0_1.rst
+r101_top_first,2026-12-27,cdd_top,final (sign-off),-0.7,-0.7,5.6,0,0,4606,78.0,33363,release_1_0_1.rst
+r101_top_eco_neighbours,2026-12-27,cdd_top,ECO detailed route (DRT-1231),,,,,,,,,release_1_0_1.rst
+r101_top_eco_padded,2026-12-27,cdd_top,ECO detailed route (DRT-1231),,,,,,,,,release_1_0_1.rst
+r101_top_eco_own_nets,2026-12-27,cdd_top,ECO detailed route (DRT-1231),,,,,,,,,release_1_0_1.rst
+r101_top,2026-12-27,cdd_top,final (sign-off),3.2,0,5.4,0,0,4606,78.0,33363,release_1_0_1.rst

@@ -13,16 +13,16 @@ cdd_slice,synth_cells,26175
 cdd_slice,timed_endpoints,34390
 cdd_slice,wire_length_um,161247.123
 cdd_top,bench_sweep_cycles,768.0
-cdd_top,cell_area_um2,4605.99696
+cdd_top,cell_area_um2,4606.31772
 cdd_top,core_area_um2,100664.9856
 cdd_top,die_area_um2,100867.9392
 cdd_top,excepted_endpoints,290
 cdd_top,exceptions,34
-cdd_top,hold_slack_ns,0.005634
+cdd_top,hold_slack_ns,0.005395
 cdd_top,max_delays_ns,0.943
 cdd_top,period_ns,0.943
-cdd_top,power_mw,221.8736961248035
-cdd_top,setup_slack_ns,-0.000682
+cdd_top,power_mw,221.8746046278839
+cdd_top,setup_slack_ns,0.003151
 cdd_top,synth_cells,26479
 cdd_top,timed_endpoints,29872
-cdd_top,wire_length_um,387228.551
+cdd_top,wire_length_um,387226.393
