@@ -528,12 +528,12 @@ timing with the chip's own drivers and loads.
 .. |scan_top_clk_chain_lengths| replace:: 549 or 550
 .. |scan_top_ctl_chain_length| replace:: 155
 .. |scan_longest_chain| replace:: 692 flops
-.. |power_mw| replace:: 221.4 mW
-.. |power_125_mw| replace:: 276.8 mW
+.. |power_mw| replace:: 221.9 mW
+.. |power_125_mw| replace:: 277.3 mW
 .. |slice_power_mw| replace:: 24.9 mW
 .. |slice_power_125_mw| replace:: 31.1 mW
 .. |ir_slice_pct| replace:: 0.333% (sign-off)
 .. |ir_slice_125_pct| replace:: 0.444% VDD, 0.449% VSS
-.. |ir_top_pct| replace:: 1.223% (sign-off)
-.. |ir_top_125_pct| replace:: 1.192% VDD, 1.529% VSS
-.. |ir_chip_125_pct| replace:: 1.636% VDD, 1.978% VSS
+.. |ir_top_pct| replace:: 1.219% (sign-off)
+.. |ir_top_125_pct| replace:: 1.191% VDD, 1.524% VSS
+.. |ir_chip_125_pct| replace:: 1.635% VDD, 1.973% VSS

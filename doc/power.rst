@@ -347,12 +347,13 @@ Not covered
 * Dynamic drop and current density are not analysed. Sign-off writes each
   segment's current, which no check of the project reads yet.
 
-.. Figures of the release 1.0 run (make ir-maps, runs/release_1_0.rst).
+.. Figures of the release 1.0.1 run (make ir-maps, runs/release_1_0_1.rst); the bump currents are
+.. the release 1.0 run's (runs/release_1_0.rst), and the slice's are the same in both.
 
 .. |bump_max_ma| replace:: 27.9 mA VDD, 33.9 mA VSS
 .. |bump_mean_ma| replace:: 22.3 mA VDD, 23.6 mA VSS
-.. |chip_vdd| replace:: 1.636%
-.. |chip_vss| replace:: 1.978%
+.. |chip_vdd| replace:: 1.635%
+.. |chip_vss| replace:: 1.973%
 .. |ir_slice_vdd| image:: images/ir_slice_vdd.png
    :width: 49%
 .. |ir_slice_vss| image:: images/ir_slice_vss.png
@@ -367,9 +368,9 @@ Not covered
 .. |slice_signoff| replace:: 0.416% and 0.404% (0.333% at the workload)
 .. |slice_vdd| replace:: 0.444%
 .. |slice_vss| replace:: 0.449%
-.. |top_counted_mw| replace:: 280.7 mW (224.5 mW of gate-level workload power)
-.. |top_own_vdd| replace:: 1.155%
-.. |top_own_vss| replace:: 1.474%
-.. |top_signoff| replace:: 1.192% and 1.529% (1.223% at the workload)
-.. |top_vdd| replace:: 1.192%
-.. |top_vss| replace:: 1.529%
+.. |top_counted_mw| replace:: 281.2 mW (225.0 mW of gate-level workload power)
+.. |top_own_vdd| replace:: 1.154%
+.. |top_own_vss| replace:: 1.469%
+.. |top_signoff| replace:: 1.191% and 1.524% (1.219% at the workload)
+.. |top_vdd| replace:: 1.191%
+.. |top_vss| replace:: 1.524%

@@ -87,7 +87,8 @@ Its figures were recorded, and the release bars ran on the same build::
     SIGNOFF PASS cdd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
     $ signoff run signoff/cdd_top.toml --release -j 12 --out build/signoff_release/cdd_top
-    TOP_RELEASE_LINE
+    SIGNOFF PASS cdd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    real    19m19.004s
 
 The last violation
 ------------------
@@ -163,7 +164,10 @@ On the top after the resize, beside its sign-off run (from 15:24):
        release 1.0), insertion at most 470.4 ps; three clock goals missed
        (``signoff/pending``, ``clock_goals``)
    * - ``make ir-maps``
-     - IR_MAPS_LINE
+     - pass: top 1.191% VDD and 1.524% VSS at 1.25 times (limit 2.25%),
+       chip 1.635% and 1.973% (limit 3%); its first run failed only on
+       drawing the maps, since ``matplotlib`` was not installed on this
+       machine (the README lists it), and passed once it was
    * - ``make handoff``
      - ``HANDOFF PASS: cdd_slice, cdd_top at slow, typ, fast in func, shift, mbist``
 

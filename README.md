@@ -9,42 +9,45 @@ SystemVerilog RTL to GDS, as eight copies of one hardened antenna slice
 (`cdd_slice`, one complex MAC lane) around a top spine (`cdd_top`) with 26
 SRAM macros.
 
-## Release 1.1, in progress
+## Release 1.0.1
 
-Release 1.1 adds the register USER_MASK (0x14), by which a chip runs a
-resource block with fewer than eight scheduled users, and moves ID and the
-TAP's IDCODE to 0x2CDD0001. It is made as a functional ECO on the routed
-top of release 1.0: the RTL and bench changes are the patches in `eco/`,
-which `make eco-src` applies to a copy, and `flow/cdd_top_eco/` holds the
-ECO's scripts (the functional patch derived from the patched RTL's
-synthesis, new cells in free sites with every cell of release 1.0 kept in
-place, leaf clock buffers, scan splicing and routing of the changed nets).
-`signoff/cdd_top_eco.toml` signs off the ECO'd top with the top's locked
-limits, a `[frozen]` table against release 1.0 and the ECO's goals.
+Release 1.0.1 mends three faults of the top's RTL (specification, section
+RTL freeze). A core reset of one chip alone now keeps the complete channel
+blocks, their RB numbers and the live pointer, which only a common reset
+(both resets together), the BIST hold and power-up clear. The TAP latches
+the instruction and BIST_CTRL at the falling edge of TCK in the Update
+states, as IEEE 1149.1 requires. BIST pass and the fail bits settle a
+`clk` cycle before done rises and change only after it falls. The bench
+runs `core_reset` and `tap_rest` and the RTL probes of `make probes` fail
+on the RTL before the mends and pass after. The slice is unchanged; the
+top was laid out again from the mended RTL. ID and IDCODE stay 0x1CDD0001.
 
-Release 1.1 is not signed off. The first whole run (`runs/eco_1_1.rst`,
-commit `aec9bef`) routed the ECO clean and passed equivalence, the patched
-bench, coverage, mutants, the frozen table, the ECO's goals, DRC, LVS and
-the drop, but missed setup at SS by 175.8 ps on the window's mask bit and
-by up to 25.7 ps on the scaler's products, and Liberty's slew limit on 63
-pins of new cells. On the ECO'd top, scan shift, the four-state reset
-check, the SLVT share and clock insertion pass (skew 87.2 ps at SS and
-61.2 ps at FF), MBIST passes on the final netlists, flat timing fails
-setup at SS as sign-off does, and the drop maps and the hand-off views were
-not finished in that run. The
-mask bit's path is fixed in the RTL patch since;
-the loads that the patch puts on nets of release 1.0 still need repair in
-the ECO's physical steps. The trial insertion that came first is in
-`runs/eco_trial.rst`.
+Both levels were built from an empty build folder on 2026-12-27
+(`runs/release_1_0_1.rst`); every stage matches commit `3243e87`.
+The top's last setup miss (-0.7 ps at SS in the reduction's adder) was
+repaired by the ECO stage on the routed top, which now resizes nine cells
+and routes 48 nets again (+3.2 ps).
 
-| ECO figure | Goal | First run (`aec9bef`) |
-|---|---|---|
-| Cells of release 1.0 moved, removed, resized | 0 | 0, 0, 0 (sign-off `frozen`) |
-| Cells added | at most 560 | 488: 467 of the patch, 21 clock buffers |
-| Nets routed again | at most 1,400 | 1,347 |
-| Router violations, DRC, LVS | none | 0, pass, pass |
-| Setup, hold | >= 0 | -175.8 ps at SS; hold +6.4 ps at FF |
-| Equivalence with the patched RTL | pass | pass |
+    $ signoff run signoff/cdd_slice.toml --release -j 4 --out build/signoff_release/cdd_slice
+    SIGNOFF PASS cdd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    $ signoff run signoff/cdd_top.toml --release -j 12 --out build/signoff_release/cdd_top
+    SIGNOFF PASS cdd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0.1 is signed off at both levels, and every check of the
+project's own passes on its final netlists. Three clock goals behind the
+skew limit stay open in `signoff/pending`.
+
+## Release 1.1, deferred
+
+Release 1.1 was to add the register USER_MASK as a functional ECO on the
+routed top of release 1.0, and is deferred behind the mends of 1.0.1. Its
+RTL and bench patches (`eco/`), the ECO's scripts (`flow/cdd_top_eco/`,
+with the test of its patch derivation) and its sign-off configuration
+(`signoff/cdd_top_eco.toml`) stay in the tree outside the build and CI.
+They run at commit `b58eb70` (`make eco-final eco-report`, `make
+signoff-top-eco`), whose first whole run is recorded in
+`runs/eco_1_1.rst` and its trial insertion in `runs/eco_trial.rst`. They
+do not apply to the mended RTL.
 
 ## Release 1.0
 
@@ -62,55 +65,52 @@ figures recorded (`708aaee`), the release bars on the same build say:
     SIGNOFF PASS cdd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 `runs/release_1_0.rst` records the run, the release bars and the seven
-earlier starts. The design is signed off at both levels. What stays open
-is in `signoff/pending`, in one row with its figures: three of the clock
-goals behind the skew limit (the top's sinks span 34.0 ps at SS against
-30, the top sits 13.7 ps ahead of the slices at FF against 10, and each
-slice spans 29.2 ps at SS against 25), while skew itself is 86.8 ps at SS
-and 61.3 ps at FF against 100.
+earlier starts. Release 1.0 was signed off at both levels.
 
-RTL freeze: the RTL is frozen at commit `c112bf2`. Three changes since,
+RTL freeze: the RTL is frozen at commit `c112bf2`. The changes since,
 each with its reason, are listed in the specification, section RTL freeze:
-two move simulation checks behind a first reset, and the third sets
-`LANES = 1`, the lane count nearer the planned size. The two-lane builds
+two move simulation checks behind a first reset, one sets `LANES = 1`, the
+lane count nearer the planned size, and three are the mends of release
+1.0.1. The two-lane builds
 are the earlier builds; their records stay in `runs/` (`slice_route.rst`,
 `top_route.rst`, `signoff_slice.rst`, `signoff_top.rst`), and the table
 below names the build of every figure.
 
 ## Targets and results
 
-Every figure comes from the release 1.0 run (`runs/release_1_0.rst`) unless
-the row names another run.
+Every figure comes from the release 1.0.1 build and its checks
+(`runs/release_1_0_1.rst`) unless the row names another run. The slice
+came out as in release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sweep throughput | 768 cycles a symbol | 768 (384 at two lanes by `make lanes2`) | sign-off bench |
 | Setup and hold, slice | >= 0 in every mode and corner | setup +42.7 ps (SS); hold +5.2 ps (FF), +17.5 ps (SS) | sign-off `slack` |
-| Setup and hold, top | >= 0 in every mode and corner | setup +12.5 ps (SS); hold +7.4 ps (FF), +23.8 ps (SS) | sign-off `slack` |
+| Setup and hold, top | >= 0 in every mode and corner | setup +3.2 ps (SS); hold +5.4 ps (FF), +16.0 ps (SS) | sign-off `slack` |
 | Routing and DRC | no violation | 0 router violations at both levels; the DRC deck passes on the windows that sign-off drew (36 of 99 in the slice, 206 of 1,026 in the top), with the rules that stock blocks break too not judged | sign-off `routing`, `drc` |
 | Electrical | Liberty's slew and load | pass at both levels | sign-off `electrical` |
 | Slice cells | 25,883 planned | 26,175 at synthesis, 32,979 placed | sign-off `size` |
-| Top cells | 26,150 planned | 25,962 at synthesis, 31,958 placed | sign-off `size` |
+| Top cells | 26,150 planned | 26,479 at synthesis, 33,363 placed | sign-off `size` |
 | Slice utilization | 53% placed | 54.4% of the free core at global placement (first one-lane slice), 70.6% routed | `scripts/check_targets.py` in CI, `runs/one_lane.rst` |
 | Die | at most 103,000 um2, 1.4:1, channels at most 12 um | 375.84 x 268.38 um, 100,868 um2, 8.64 um channels | `scripts/check_targets.py` in CI, sign-off `goals` |
-| Workload power | 250 to 300 mW planned | 221.4 mW for the chip, the slice 24.9 mW | sign-off `power` |
-| SLVT share | at most 32% a level | slice 11.8%, top 9.8% of the final netlists' instances | `make slvt` |
-| Clock insertion and skew | at most 595 ps, 100 ps | insertion at most 462.4 ps at SS; skew 86.8 ps at SS and 61.3 ps at FF | `make clock-insertion`, `runs/top_clock_balance.rst` |
+| Workload power | 250 to 300 mW planned | 221.9 mW for the chip, the slice 24.9 mW | sign-off `power` |
+| SLVT share | at most 32% a level | slice 11.8%, top 13.4% of the final netlists' instances | `make slvt` |
+| Clock insertion and skew | at most 595 ps, 100 ps | insertion at most 470.4 ps at SS; skew 90.0 ps at SS and 70.0 ps at FF | `make clock-insertion` |
 | Static drop, slice | 0.6% at the workload (0.75% at 1.25 times) | sign-off 0.333% at 24.9 mW; 0.444% VDD and 0.449% VSS at 1.25 times, the larger of the own map and sign-off | sign-off `ir`, `make ir-maps` |
-| Static drop, top | 1.8% at the workload (2.25% at 1.25 times) | sign-off 1.223% at 221.4 mW; 1.192% VDD and 1.529% VSS at 1.25 times | sign-off `ir`, `make ir-maps` |
-| Static drop, chip | 3% at 1.25 times | 1.636% VDD and 1.978% VSS at 1.25 times | `make ir-maps` |
+| Static drop, top | 1.8% at the workload (2.25% at 1.25 times) | sign-off 1.219% at 221.9 mW; 1.191% VDD and 1.524% VSS at 1.25 times | sign-off `ir`, `make ir-maps` |
+| Static drop, chip | 3% at 1.25 times | 1.635% VDD and 1.973% VSS at 1.25 times | `make ir-maps` |
 | Memory BIST | all 26 macros pass | 26 macros pass through the TAP on the final netlists, and an injected fault in each is seen | `make mbist-netlist` |
 | Coverage | 90% lines and branches | slice 100% and 100%; top 99.8% and 99.7% | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | slice 29 and 17; top 27 and 16 | sign-off `mutants` |
 | Four-state reset | no unknown control output | RTL and final netlists pass, 20 probes known after reset | `make xcheck`, `make xcheck-final` |
-| Scan shift | every chain flushes | every chain flushes: 8 slice chains of 691 or 692 flops, top chains 64 to 70 of 549 or 550 and chain 71 of 157 | `make scan-shift` |
+| Scan shift | every chain flushes | every chain flushes: 8 slice chains of 691 or 692 flops, top chains 64 to 70 of 549 or 550 and chain 71 of 155 | `make scan-shift` |
 | Gate-level simulation | every sign-off run passes | 24 of 24 at both levels | sign-off `gatesim` |
-| Flat timing | no miss across both levels | every mode passes: setup +12.5 ps (SS), hold +5.2 ps (FF) | `make flat-timing` |
+| Flat timing | no miss across both levels | every mode passes: setup +3.2 ps (SS), hold +5.2 ps (FF) | `make flat-timing` |
 | Hand-off views | build and load | both levels at slow, typ and fast in func, shift and mbist, each view loaded (`HANDOFF PASS`) | `make handoff` |
 
-![The one-lane top routed with its eight slices in the release run, M4 to M7](doc/images/top_routed.png)
+![The top of release 1.0.1 routed with its eight slices, M4 to M7](doc/images/top_routed.png)
 
-![The one-lane slice routed in the release run, M4 to M6](doc/images/slice_routed.png)
+![The slice routed in the release 1.0 run, M4 to M6](doc/images/slice_routed.png)
 
 ## Documents
 
@@ -146,45 +146,38 @@ The flow needs the tools installed on the development machine:
     make ci
 
 runs what CI runs on every landing (`.ci/run` installs what is missing and
-calls it): the sign-off lock, design and bench checks on both levels and
-on the ECO'd top's design (the patched RTL and bench), coverage and
-mutants on the slice and on the patched top, the early constraint checks
-(the patched top's on its synthesis), the slice through global placement
-and its clock-tree abstract, the floorplan and scan target check (with the
-die, channels and aspect), the tests of the project's own checks, of the
-ECO's patch derivation and of the hand-off check, the four-state reset
-check and the SLVT share. A fresh clone of `534621e` took 32 min 24 s at
-six threads beside the release 1.1 attempt's own checks; a fresh clone of
-release 1.0's `c4243fd` took 23 min 55 s at the default six threads on an
-otherwise idle machine. Build outputs go under `build/`, which may be a link to
-a scratch disk.
+calls it): the sign-off lock, design, bench, coverage and mutant checks on
+both levels, the early constraint checks, the slice through global
+placement and its clock-tree abstract, the floorplan and scan target check
+(with the die, channels and aspect), the tests of the project's own checks
+and of the hand-off check, the four-state reset check, the SLVT share and
+`make probes` (every bench entry with the RTL probes of the BIST result
+crossing and the instruction register). A fresh clone of `15ab56f` took
+41 min 41 s at four threads beside the builds of release 1.0.1; a fresh
+clone of release 1.0's `c4243fd` took 23 min 55 s at the default six
+threads on an otherwise idle machine. Build outputs go under `build/`,
+which may be a link to a scratch disk.
 
 ## Sign-off
 
     make signoff
 
-builds both levels from a clean checkout to GDS as release 1.0 (the slice,
-its views, the top), applies the ECO of release 1.1 to the routed top
-(`make eco-final eco-report`), runs `signoff run` whole on the slice and on
-the ECO'd top, runs the project's own checks on the ECO'd top (`make
-own-checks`: scan shift, four-state reset on the final netlists, SLVT
-share, flat timing, clock insertion and skew, the drop maps, MBIST on the
-final netlists) and writes the hand-off views from it (`make handoff
-TOP_VARIANT=eco`: GDS, LEF and netlist of both levels, with Liberty and
-SPEF a corner and a plain SDC a mode and corner, in `build/handoff_eco`,
-each checked by loading it). It fails where any part fails.
-`make signoff-top` still signs off release 1.0's top, and the own checks
-and hand-off read release 1.0's top with `TOP_VARIANT=base`, the default
-when they are run alone. The release 1.0 run took 3 h 8 min 57 s at 12
-threads (`runs/release_1_0.rst`).
+builds both levels from a clean checkout to GDS (the slice, its views,
+the top), runs `signoff run` whole on the slice and on the top, runs the
+project's own checks (`make own-checks`: scan shift, four-state reset on
+the final netlists, SLVT share, flat timing, clock insertion and skew, the
+drop maps, MBIST on the final netlists) and writes the hand-off views
+(`make handoff`: GDS, LEF and netlist of both levels, with Liberty and
+SPEF a corner and a plain SDC a mode and corner, in `build/handoff`, each
+checked by loading it). It fails where any part fails. The release 1.0
+run took 3 h 8 min 57 s at 12 threads (`runs/release_1_0.rst`); release
+1.0.1 was built and checked in steps (`runs/release_1_0_1.rst`).
 
 Other targets: `make place-slice`, `make cts-slice`, `make route-slice`,
 `make views-slice`, `make place-top`, `make cts-top`, `make route-top`,
-`make final-top`, `make eco-src`, `make eco-synth`, `make eco-patch`,
-`make eco-final`, `make eco-report`, `make eco-trial` (the trial insertion),
-`make images`, `make ir-early-top`, `make power-sources`
+`make final-top`, `make images`, `make ir-early-top`, `make power-sources`
 (sign-off's bump feed points from the top's floorplan), `make lanes2` (the
-workload at two lanes), and the own checks one by one: `make xcheck`,
+workload and `core_reset` at two lanes), `make probes`, and the own checks one by one: `make xcheck`,
 `make xcheck-final`, `make slvt`, `make scan-shift`, `make flat-timing`,
 `make clock-insertion` (`CLOCK_LEVEL=slice` measures the slice's routed
 tree alone), `make ir-maps`, `make mbist-netlist`, with their tests in
