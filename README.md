@@ -22,8 +22,9 @@ runs `core_reset` and `tap_rest` and the RTL probes of `make probes` fail
 on the RTL before the mends and pass after. The slice is unchanged; the
 top was laid out again from the mended RTL. ID and IDCODE stay 0x1CDD0001.
 
-Both levels were built from an empty build folder on 2026-12-27
-(`runs/release_1_0_1.rst`); every stage matches commit `3243e87`.
+Release 1.0.1 is commit `3243e87`. Both levels were built from an empty
+build folder on 2026-12-27 (`runs/release_1_0_1.rst`), and every stage of
+the build matches that commit; later commits add only its records.
 The top's last setup miss (-0.7 ps at SS in the reduction's adder) was
 repaired by the ECO stage on the routed top, which now resizes nine cells
 and routes 48 nets again (+3.2 ps).
