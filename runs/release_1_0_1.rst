@@ -203,5 +203,8 @@ CI
 
 A fresh clone of ``15ab56f`` passed ``.ci/run`` with ``NUM_CORES=4`` and an
 empty HOME in 41 min 41 s, beside the top's build, the ECO and the
-sign-off runs. CI now also runs ``make probes`` (every bench entry with the
+sign-off runs, and a fresh clone of ``281e74c`` (the same tree) in
+33 min 50 s. The commits after it change the ECO stage, which CI does not
+run, and the records. CI was not run again on them; the target check that
+reads the top's settings passed on the final settings. CI now also runs ``make probes`` (every bench entry with the
 RTL probes of the BIST result crossing and the instruction register).
