@@ -4,6 +4,15 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 6
+# THREADS
+# Placement, repair and routing come out the same at the same thread count
+# and differ at another, so each level's flow runs at a fixed count: the
+# slice at 12, the top at 10 and the top's ECO stage at 8, the counts that
+# built release 1.0.1. NUM_CORES sets the sign-off runs and the own checks.
+THREADS_cdd_slice ?= 12
+THREADS_cdd_top ?= 10
+THREADS_ECO_cdd_slice ?= $(THREADS_cdd_slice)
+THREADS_ECO_cdd_top ?= 8
 LANES ?= 1
 PYTHON ?= python3
 BUILD := build
@@ -29,7 +38,7 @@ STAMP := $(PYTHON) scripts/stamp.py
 # $(1) block, $(2) targets, $(3) extra variables
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
-  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
+  FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(THREADS_$(1)) LANES=$(LANES) \
   SDC_FILE=$(CURDIR)/$(SDC_$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(3) $(2)
 results = $(BUILD)/$(1)/results/asap7/$(1)/base
 
@@ -103,15 +112,17 @@ $(BUILD)/$(1)/stamps/eco.hash: FORCE
 
 $(BUILD)/$(1)/stamps/eco.done: $(BUILD)/$(1)/stamps/route.done $(BUILD)/$(1)/stamps/eco.hash
 	$(if $(wildcard flow/$(1)/eco_pre.tcl),$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_pre.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco_pre))
+	  RUN_LOG_NAME_STEM=5_2_eco_pre NUM_CORES=$(THREADS_ECO_$(1))))
 	$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
-	  EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SPEF=5_2_eco_before.spef)
-	$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_eco)
+	  EXTRACT_ODB=5_2_route_drt.odb EXTRACT_SPEF=5_2_eco_before.spef NUM_CORES=$(THREADS_ECO_$(1)))
+	$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+	  NUM_CORES=$(THREADS_ECO_$(1)))
 	$(if $(wildcard flow/$(1)/eco_post.tcl),$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/common/extract.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco_extract_after EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=5_2_eco_after.spef))
+	  RUN_LOG_NAME_STEM=5_2_eco_extract_after EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=5_2_eco_after.spef \
+	  NUM_CORES=$(THREADS_ECO_$(1))))
 	$(if $(wildcard flow/$(1)/eco_post.tcl),$(call orfs,$(1),run,RUN_SCRIPT=$(CURDIR)/flow/$(1)/eco_post.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco_post))
-	$(call orfs,$(1),do-5_3_fillcell do-5_route do-5_route.sdc)
+	  RUN_LOG_NAME_STEM=5_2_eco_post NUM_CORES=$(THREADS_ECO_$(1))))
+	$(call orfs,$(1),do-5_3_fillcell do-5_route do-5_route.sdc,NUM_CORES=$(THREADS_ECO_$(1)))
 	touch $$@
 
 # Metal fill, extraction and the final report, then the merged GDS.
@@ -252,11 +263,13 @@ ci: ci-place synth-top abstract-slice
 .PHONY: final-top handoff signoff signoff-slice signoff-top own-checks
 final-top: $(BUILD)/cdd_top/stamps/final.done
 
+# SIGNOFF_FLAGS=--release runs the release bars.
+SIGNOFF_FLAGS ?=
 signoff-slice: $(BUILD)/cdd_slice/stamps/views.done
-	signoff run signoff/cdd_slice.toml -j $(NUM_CORES)
+	signoff run signoff/cdd_slice.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 
 signoff-top: $(BUILD)/cdd_top/stamps/final.done
-	signoff run signoff/cdd_top.toml -j $(NUM_CORES)
+	signoff run signoff/cdd_top.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 
 OWN_CHECKS := scan-shift xcheck-final slvt flat-timing clock-insertion ir-maps mbist-netlist
 
@@ -269,17 +282,18 @@ own-checks:
 
 # The slice's sign-off run goes beside the top's build, and the top's beside
 # the own checks that do not read it; the IR maps take sign-off's power from
-# its report, so they come last. Each side logs to build/LOG.log.
+# its report, so they come last. Each side logs to build/LOG.log. Sign-off
+# runs the release bars.
 OWN_CHECKS_BESIDE := $(filter-out ir-maps,$(OWN_CHECKS))
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views-slice || exit 1; \
-	$(MAKE) --no-print-directory signoff-slice > $(BUILD)/signoff_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) --no-print-directory signoff-slice SIGNOFF_FLAGS=--release > $(BUILD)/signoff_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	wait $$slice || { echo "SIGNOFF FAIL: signoff-slice"; status=1; }; \
 	tail -n 40 $(BUILD)/signoff_slice.log; \
-	$(MAKE) --no-print-directory signoff-top > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_FLAGS=--release > $(BUILD)/signoff_top.log 2>&1 & top=$$!; \
 	for check in $(OWN_CHECKS_BESIDE); do \
 	  $(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAIL: $$check"; status=1; }; \
 	done; \

@@ -236,8 +236,9 @@ We expect the chip to bring the block up as follows:
    the next one with ``first``, so the block joins the daisy chain at the
    next symbol or load.
 
-A core reset of one chip alone costs at most the symbol and the channel
-load in flight. The channel blocks that were complete in its banks are
+A core reset of one chip alone costs the symbols that it holds (the one
+in its sweep, up to two complete ones waiting and the beats of a third)
+and the channel load in flight. The channel blocks that were complete in its banks are
 kept, and the later symbols of their RBs run on them, so no producer sends
 a load again. A successor that received part of that symbol drops it and
 sets its ``RSD_ALIGN`` error (specification, section Stream alignment and

@@ -1009,11 +1009,11 @@ Changes after the freeze:
   ``cdd_top.sv``: a core reset alone keeps the bank pairs' loaded flags,
   RB numbers and the live pointer, which the BIST hold, a common reset and
   the hold from power-up clear (section Bank selection by RB number).
-  Reason: the integration notes (section Resets) promise that a core reset
-  of one chip costs at most the symbol and the load in flight, but the
-  core reset cleared the flags of complete blocks, and their symbols
-  waited under rule 5 for loads that the producer never sends again. The
-  bench run ``core_reset`` fails on the RTL before the change.
+  Reason: a core reset of one chip alone is to keep the complete channel
+  blocks, so that no producer sends a load again (integration notes,
+  section Resets), but the core reset cleared the flags of complete
+  blocks, and their symbols waited under rule 5 for loads that the
+  producer never sends again. The bench run ``core_reset`` fails on the RTL before the change.
 * ``cdd_tap.sv``: the instruction register's output and ``BIST_CTRL`` load
   at the falling edge of ``ctl_clk`` in Update-IR and Update-DR. Reason:
   IEEE 1149.1 latches them on that edge, and with TCK resting at 0 after
