@@ -10,9 +10,9 @@ note, and the behaviour behind them in the specification.
 
 The block is release 1.0.1, which changes only the top's RTL of release 1.0
 (specification, section RTL freeze), so its top is laid out again. The
-figures below come from the release 1.0.1 run of both levels
-(``runs/release_1_0_1.rst``), and each table names the check that gives
-them.
+figures below come from the release 1.0.1 sign-off run of both levels
+(``runs/release_1_0_1_signoff.rst``), and each table names the check that
+gives them.
 
 Die and pins
 ------------
@@ -483,7 +483,8 @@ Open items
 ----------
 
 Release 1.0.1 passes the sign-off checks at both levels and every check
-of the project's own on the final netlists (``runs/release_1_0_1.rst``).
+of the project's own on the final netlists, in one ``make signoff`` from a
+clean clone (``runs/release_1_0_1_signoff.rst``).
 Three of the design review's clock goals behind the skew limit are missed
 and stand in ``signoff/pending`` (key ``clock_goals``). Skew itself is
 within its limit.

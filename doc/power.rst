@@ -347,7 +347,7 @@ Not covered
 * Dynamic drop and current density are not analysed. Sign-off writes each
   segment's current, which no check of the project reads yet.
 
-.. Figures of the release 1.0.1 run (make ir-maps, runs/release_1_0_1.rst); the bump currents are
+.. Figures of the release 1.0.1 sign-off run (make ir-maps, runs/release_1_0_1_signoff.rst); the bump currents are
 .. the release 1.0 run's (runs/release_1_0.rst), and the slice's are the same in both.
 
 .. |bump_max_ma| replace:: 27.9 mA VDD, 33.9 mA VSS

@@ -552,8 +552,8 @@ RTL. It does not apply to the present bench, where 6 of its 23 hunks fail.
 What was not run
 ----------------
 
-- Release 1.0.1's whole sign-off runs (``runs/release_1_0_1.rst``) ran
-  the bench, coverage, mutants and the gate-level simulation on both
+- Release 1.0.1's whole sign-off runs (``runs/release_1_0_1_signoff.rst``)
+  ran the bench, coverage, mutants and the gate-level simulation on both
   levels at one lane: 24 of 24 gate-level runs pass at each level, with
   ``core_reset`` and ``tap_rest``. The project's own checks on the final
   netlists (scan shift, four-state reset, MBIST) ran on the same build.

@@ -4,10 +4,13 @@ Release 1.0.1 run
 Release 1.0.1 mends three faults of the top's RTL (specification, section
 RTL freeze): a core reset alone now keeps complete channel blocks, the TAP
 latches its update registers at the falling edge of TCK, and BIST pass and
-fail settle before done. The slice's RTL did not change. We built both
-levels again from an empty build folder on 2026-12-27 and signed them off.
-The top's first build missed setup at SS by 0.7 ps on one endpoint, which
-the ECO stage on the routed top now repairs.
+fail settle before done. The slice's RTL did not change. Both levels were
+built again from an empty build folder on 2026-12-27, in steps at several
+commits, and checked stage by stage. The top's first build missed setup at
+SS by 0.7 ps on one endpoint, which the ECO stage on the routed top now
+repairs. The one ``make signoff`` from a clean clone that signs release
+1.0.1 off, and which laid out both levels as this build did, is recorded
+in ``runs/release_1_0_1_signoff.rst``.
 
 Build
 -----
@@ -42,7 +45,7 @@ violations after 31 min. The ECO stage's SLVT swaps took setup from
 The top's synthesis gave 26,479 cells against 25,962 in release 1.0
 (+2.0%), and the cell area grew 3.3%. The RTL changes add two registers
 and a few gates, so most of the growth is synthesis and repair taking
-other choices on the same logic; we did not trace it further.
+other choices on the same logic; the growth was not traced further.
 
 Sign-off
 --------

@@ -61,3 +61,5 @@ r101_top_eco_neighbours,2026-12-27,cdd_top,ECO detailed route (DRT-1231),,,,,,,,
 r101_top_eco_padded,2026-12-27,cdd_top,ECO detailed route (DRT-1231),,,,,,,,,release_1_0_1.rst
 r101_top_eco_own_nets,2026-12-27,cdd_top,ECO detailed route (DRT-1231),,,,,,,,,release_1_0_1.rst
 r101_top,2026-12-27,cdd_top,final (sign-off),3.2,0,5.4,0,0,4606,78.0,33363,release_1_0_1.rst
+r101_signoff_slice,2026-12-27,cdd_slice,final (sign-off; make signoff from a clean clone),42.7,0,5.2,0,0,4691,70.6,32979,release_1_0_1_signoff.rst
+r101_signoff_top,2026-12-27,cdd_top,final (sign-off; make signoff from a clean clone),3.2,0,5.4,0,0,4606,78.0,33363,release_1_0_1_signoff.rst

@@ -22,21 +22,26 @@ runs `core_reset` and `tap_rest` and the RTL probes of `make probes` fail
 on the RTL before the mends and pass after. The slice is unchanged; the
 top was laid out again from the mended RTL. ID and IDCODE stay 0x1CDD0001.
 
-Release 1.0.1 is commit `3243e87`. Both levels were built from an empty
-build folder on 2026-12-27 (`runs/release_1_0_1.rst`), and every stage of
-the build matches that commit; later commits add only its records.
-The top's last setup miss (-0.7 ps at SS in the reduction's adder) was
-repaired by the ECO stage on the routed top, which now resizes nine cells
-and routes 48 nets again (+3.2 ps).
+Release 1.0.1 is commit `3e95211`. `make NUM_CORES=5 signoff` ran once
+from a clean clone of it into an empty build folder on 2026-12-27, from
+17:16:25 UTC, and took 3 h 0 min 3 s (`runs/release_1_0_1_signoff.rst`).
+It built both levels from RTL to GDS, the top's ECO stage included (the
+slice in 55 min, the top in 65 min), ran the sign-off command with the
+release bars on each level, and every check of the project's own passed
+on the final netlists:
 
-    $ signoff run signoff/cdd_slice.toml --release -j 4 --out build/signoff_release/cdd_slice
+    signoff run signoff/cdd_slice.toml --release -j 5
     SIGNOFF PASS cdd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
-    $ signoff run signoff/cdd_top.toml --release -j 12 --out build/signoff_release/cdd_top
+    signoff run signoff/cdd_top.toml --release -j 5
     SIGNOFF PASS cdd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    HANDOFF PASS: cdd_slice, cdd_top at slow, typ, fast in func, shift, mbist
 
-Release 1.0.1 is signed off at both levels, and every check of the
-project's own passes on its final netlists. Three clock goals behind the
-skew limit stay open in `signoff/pending`.
+Release 1.0.1 is signed off at both levels. The top's last setup miss
+(-0.7 ps at SS in the reduction's adder) is repaired by the ECO stage on
+the routed top, which resizes nine cells and routes 48 nets again
+(+3.2 ps). The run's netlists, routed databases and final DEFs are byte
+for byte those of the earlier build in steps (`runs/release_1_0_1.rst`).
+Three clock goals behind the skew limit stay open in `signoff/pending`.
 
 ## Release 1.1, deferred
 
@@ -79,9 +84,9 @@ below names the build of every figure.
 
 ## Targets and results
 
-Every figure comes from the release 1.0.1 build and its checks
-(`runs/release_1_0_1.rst`) unless the row names another run. The slice
-came out as in release 1.0.
+Every figure comes from the release 1.0.1 sign-off run and its checks
+(`runs/release_1_0_1_signoff.rst`) unless the row names another run. The
+slice came out as in release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -153,10 +158,11 @@ placement and its clock-tree abstract, the floorplan and scan target check
 (with the die, channels and aspect), the tests of the project's own checks
 and of the hand-off check, the four-state reset check, the SLVT share and
 `make probes` (every bench entry with the RTL probes of the BIST result
-crossing and the instruction register). A fresh clone of `15ab56f` took
-41 min 41 s at four threads beside the builds of release 1.0.1; a fresh
-clone of release 1.0's `c4243fd` took 23 min 55 s at the default six
-threads on an otherwise idle machine. Build outputs go under `build/`,
+crossing and the instruction register). A fresh clone of `3e95211` took
+30 min 12 s with `NUM_CORES=3` and the flow's thread counts set to 3,
+beside the slice's build of the sign-off run; a fresh clone of release
+1.0's `c4243fd` took 23 min 55 s at the default six threads on an
+otherwise idle machine. Build outputs go under `build/`,
 which may be a link to a scratch disk.
 
 ## Sign-off
@@ -170,9 +176,16 @@ the final netlists, SLVT share, flat timing, clock insertion and skew, the
 drop maps, MBIST on the final netlists) and writes the hand-off views
 (`make handoff`: GDS, LEF and netlist of both levels, with Liberty and
 SPEF a corner and a plain SDC a mode and corner, in `build/handoff`, each
-checked by loading it). It fails where any part fails. The release 1.0
-run took 3 h 8 min 57 s at 12 threads (`runs/release_1_0.rst`); release
-1.0.1 was built and checked in steps (`runs/release_1_0_1.rst`).
+checked by loading it). The sign-off runs take the release bars
+(`--release`). It fails where any part fails.
+
+The flow runs each level at a fixed thread count, since placement, repair
+and routing come out the same at the same count and differ at another:
+the slice at 12 threads, the top at 10 and the top's ECO stage at 8
+(`THREADS_cdd_slice`, `THREADS_cdd_top`, `THREADS_ECO_cdd_top` in the
+Makefile). `NUM_CORES` sets the threads of the sign-off runs and the own
+checks. The slice's sign-off runs beside the top's build, so
+`NUM_CORES=5` keeps the machine's 15 cores busy.
 
 Other targets: `make place-slice`, `make cts-slice`, `make route-slice`,
 `make views-slice`, `make place-top`, `make cts-top`, `make route-top`,
