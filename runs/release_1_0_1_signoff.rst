@@ -150,3 +150,9 @@ A fresh clone of ``3e95211`` passed ``.ci/run`` with an empty HOME in
 flow's thread counts set to 3 (``THREADS_cdd_slice=3 THREADS_cdd_top=3``)
 to leave the run its cores, so its slice placement is not the one that CI
 makes at the fixed counts.
+
+A fresh clone of ``7e8db9b`` (this record's first commit) passed
+``.ci/run`` with an empty HOME in 23 min 23 s at the default settings
+(``NUM_CORES`` 6, the flow at its fixed counts), with the machine
+otherwise idle. Its slice after global placement (``3_3_place_gp.odb``)
+has the same checksum as the sign-off run's.

@@ -158,11 +158,10 @@ placement and its clock-tree abstract, the floorplan and scan target check
 (with the die, channels and aspect), the tests of the project's own checks
 and of the hand-off check, the four-state reset check, the SLVT share and
 `make probes` (every bench entry with the RTL probes of the BIST result
-crossing and the instruction register). A fresh clone of `3e95211` took
-30 min 12 s with `NUM_CORES=3` and the flow's thread counts set to 3,
-beside the slice's build of the sign-off run; a fresh clone of release
-1.0's `c4243fd` took 23 min 55 s at the default six threads on an
-otherwise idle machine. Build outputs go under `build/`,
+crossing and the instruction register). A fresh clone of `7e8db9b` took
+23 min 23 s with an empty HOME at the default settings on an otherwise
+idle machine, and its slice placement equalled the release sign-off
+run's byte for byte (`runs/release_1_0_1_signoff.rst`). Build outputs go under `build/`,
 which may be a link to a scratch disk.
 
 ## Sign-off
